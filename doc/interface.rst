@@ -1,0 +1,479 @@
+Navigatrix-PRF interface
+========================
+
+This is what the core sees at the ports of ``prf_top`` and what each lane
+partition sees at the ports of ``prf_lane``. It is written so that a bench can
+be built from it alone. The sizes come from ``rtl/prf_pkg.sv``: 256 registers
+in 4 banks of 64, 4 lanes of 64 bits, 4 allocation slots, 8 read ports,
+6 writeback buses, 64 checkpoints per thread and ``WB_DEPTH`` write-buffer
+entries per bank (4).
+
+Conventions
+-----------
+
+Every input is sampled at a rising edge of its clock into a port register. The
+cycle in which a request sits in its port register is called its *port
+cycle*. Outputs come straight from registers. Port input registers are not
+reset, so a request driven in the first cycle after a reset ends is seen.
+
+A register tag is 8 bits. Its bank is ``tag[1:0]`` and its row inside the bank
+is ``tag[7:2]``. Lane ``L`` holds bits ``64L`` to ``64L+63`` of every register.
+Buses that carry one field per slot, port or bus pack slot ``i`` at
+``[W*i +: W]``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 900 MHz (1.111 ns).
+   * - ``axi_clk``
+     - in
+     - AXI4-Lite clock, 450 MHz. Its rising edges coincide with every other
+       rising edge of ``clk``.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous at the pin. At least 16 ``clk``
+       cycles long.
+   * - ``axi_rst_n``
+     - in
+     - AXI reset, active low, asynchronous at the pin. At least 8 ``axi_clk``
+       cycles long.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held at 0 in functional mode.
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - Scan chains. Bits 0 to 3 are the top's own chains (0 to 2 on ``clk``,
+       3 on ``axi_clk``), bits ``4+4L`` to ``7+4L`` pass through to lane
+       ``L``. ``scan_out`` is 0 in the RTL, before scan insertion.
+
+Each reset passes through a two-flop synchronizer in its own domain on both
+edges, so a domain enters reset two or three of its clock cycles after the pin
+falls and leaves it two or three cycles after the pin rises. Between the pin's
+fall and the domain's entry into reset the ports still work normally. While a
+domain is in reset its interfaces refuse every transfer:
+
+* ``clk`` in reset: ``ren_busy`` is 3, no grant, refusal or checkpoint
+  response is given, every valid read tag is replayed, no operand is valid,
+  ``wb_credit`` is 0, and the AXI4-Lite slave holds its ready signals low and
+  answers SLVERR to an access that it had accepted but that the register file
+  had not yet performed.
+* ``axi_clk`` in reset: the AXI4-Lite slave holds its ready and valid signals
+  low. A write that it had accepted may or may not take effect, and its
+  response is lost. Register contents on ``clk`` are kept, and the rename,
+  issue and writeback interfaces carry on.
+
+After ``clk`` leaves reset the block returns ``WB_DEPTH``+1 credits for each
+bank, one a cycle, and ``ren_busy`` falls. The core must clear its own
+writeback credit counts while ``rst_n`` is low.
+
+Rename interface (``ren_``)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``ren_req_valid[3:0]``
+     - in
+     - Allocation request in slot ``i``. Slots are in program order.
+   * - ``ren_req_thread[3:0]``
+     - in
+     - Thread of each slot.
+   * - ``ren_req_retry[3:0]``
+     - in
+     - The slot resends the request that was last refused for its thread.
+   * - ``ren_gnt_valid[3:0]``
+     - out
+     - The request of the previous port cycle's slot ``i`` was granted.
+   * - ``ren_gnt_refused[3:0]``
+     - out
+     - The request of the previous port cycle's slot ``i`` was refused or
+       dropped.
+   * - ``ren_gnt_tag[31:0]``
+     - out
+     - Granted tag of slot ``i``; 0 when not granted.
+   * - ``ren_rel_valid[3:0]``
+     - in
+     - Release of a register at retire.
+   * - ``ren_rel_thread[3:0]``
+     - in
+     - Thread that holds the released register.
+   * - ``ren_rel_tag[31:0]``
+     - in
+     - Released tag.
+   * - ``ren_ckpt_valid``
+     - in
+     - Checkpoint create.
+   * - ``ren_ckpt_thread``
+     - in
+     - Thread of the checkpoint.
+   * - ``ren_ckpt_slot[2:0]``
+     - in
+     - Number of request slots that the checkpoint follows (0 to 4). The row
+       holds the grants of slots below this number and none of the others.
+   * - ``ren_ckpt_id[5:0]``
+     - in
+     - Checkpoint row. Must be one above the thread's youngest live checkpoint
+       (modulo 64), or 0 for the first after reset.
+   * - ``ren_ckpt_dropped``
+     - out
+     - The create of the previous port cycle was dropped.
+   * - ``ren_ckpt_free[1:0]``
+     - in
+     - Frees the thread's oldest live checkpoint.
+   * - ``ren_flush_valid[1:0]``
+     - in
+     - Flush of each thread to a checkpoint.
+   * - ``ren_flush_id[11:0]``
+     - in
+     - Checkpoint of each thread's flush (6 bits a thread). Must be live.
+   * - ``ren_busy[1:0]``
+     - out
+     - The thread is in reset or in a flush walk; rename must send it no
+       request, create, free or flush.
+   * - ``ren_miss_stall[1:0]``
+     - in
+     - The thread is stalled on a cache miss in this cycle.
+
+Each valid request slot gets exactly one response, in the cycle after its port
+cycle: ``ren_gnt_valid`` or ``ren_gnt_refused``. A create gets
+``ren_ckpt_dropped`` in the cycle after its port cycle if it was dropped, and
+nothing otherwise.
+
+Allocation
+~~~~~~~~~~
+
+Each thread ``t`` has an allocation vector ``alloc[t]`` of 256 bits, an
+occupancy ``occ[t]`` (the number of bits set) and a cap ``cap[t]``. A register
+is free for thread ``t`` when it is set in neither allocation vector and not
+held back from ``t`` (see below).
+
+The slots of one port cycle are handled in order 0 to 3. For a valid slot of
+thread ``t``:
+
+1. If ``t`` is busy, or flushes in the same port cycle, the slot is ignored
+   and gets no response. (Rename never sends such a slot.)
+2. If ``t`` has a pending refusal and the slot does not have ``retry`` set, the
+   slot is dropped (``refused``). A slot with ``retry`` clears the pending
+   refusal and goes on.
+3. If ``occ[t]`` plus the number of grants to earlier slots of ``t`` in this
+   port cycle is not below ``cap[t]``, the slot is refused. A cap lowered
+   below the occupancy therefore refuses at once.
+4. Otherwise the slot takes the first bank, in the order ``r``, ``r+1``,
+   ``r+2``, ``r+3`` (modulo 4), that no earlier slot of this port cycle has
+   taken and that has a register free for ``t``. ``r`` is 0 in the first
+   cycle after reset and rises by one every cycle. The slot is granted the
+   lowest free row of that bank. With no such bank the slot is refused.
+
+A refused slot takes no bank and does not affect the other thread. A refusal
+of thread ``t`` sets its pending refusal, so every later slot of ``t`` in that
+port cycle and in later ones is dropped until a slot with ``retry`` arrives. A
+flush of ``t`` or a reset clears the pending refusal. The grant sets the bit
+in ``alloc[t]`` at the end of the port cycle, so the tag is not free in the
+next one.
+
+Release
+~~~~~~~
+
+A release in port cycle ``k`` clears the tag's bit in ``alloc[t]`` at the end
+of ``k``. If ``t`` has at least one live checkpoint, the tag is also held back
+from ``t``: it can be granted to the other thread from ``k+1`` on, but to
+``t`` only after ``t`` creates its next checkpoint or has no live checkpoint
+left. A release of a tag that ``t`` does not hold is a protocol error.
+
+Checkpoints
+~~~~~~~~~~~
+
+A create of thread ``t`` in port cycle ``k`` with slot number ``s`` writes row
+``ren_ckpt_id`` of ``t``'s checkpoint memory with ``alloc[t]`` as it stands at
+the start of ``k``, less the releases of ``k``, plus the grants of ``k`` to
+slots below ``s``. The create is dropped when ``t`` has a pending refusal at
+slot ``s`` (a refusal in an earlier port cycle, or in a slot below ``s``), or
+when ``t`` flushes in the same port cycle. An accepted create clears every tag
+held back from ``t``, because the new row has them clear. Rename keeps at most
+64 live checkpoints per thread and frees the oldest first with
+``ren_ckpt_free``. When the last live checkpoint is freed, the tags held back
+from ``t`` are released.
+
+Flush
+~~~~~
+
+A flush of thread ``t`` to live checkpoint ``c`` in port cycle ``k`` raises
+``ren_busy[t]`` from ``k+1``. The block then reads rows ``c+1`` to the
+youngest live checkpoint, and row ``c`` last, one a cycle, and ANDs each into
+``alloc[t]``. Releases of ``t`` during the walk are applied as usual. When row
+``c`` has been applied, every tag set in row ``c`` but clear in the restored
+vector is held back from ``t``, the checkpoints younger than ``c`` are
+discarded, ``c`` becomes the youngest, ``occ[t]`` is recounted, and
+``ren_busy[t]`` falls. The walk of ``W`` rows keeps ``ren_busy[t]`` high for at
+most ``W+6`` cycles. The two threads have their own memories and walk
+independently, also at the same time. A create of ``t`` in the cycle before
+the flush is in the memory before the walk reads it.
+
+The final hold-back closes a leak on a second flush: a tag set in row ``c``,
+freed by the walk, and granted again on the new path before any new
+checkpoint would be set in every older row too, so a later flush to an older
+checkpoint would never free it.
+
+Caps
+~~~~
+
+``cap[0]`` and ``cap[1]`` start at 128. Every ``INTERVAL`` cycles (when
+``INTERVAL`` is not 0) the cap logic compares each thread's miss-stall count
+over the interval with ``STALL_THRESH``. If exactly one thread reached it,
+``min(CAP_STEP, cap[s] - CAP_MIN, CAP_MAX - cap[o])`` registers move from the
+stalled thread ``s``'s cap to the other thread ``o``'s. The counts are copied
+to ``STALL0`` and ``STALL1`` and restart. An AXI4-Lite write to a cap in the
+same cycle wins over the interval's move.
+
+Issue interface (``iss_``) and operands (``opd_``)
+--------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``iss_rd_valid[7:0]``
+     - in
+     - Read port ``p`` has a tag.
+   * - ``iss_rd_tag[63:0]``
+     - in
+     - Tag of each read port.
+   * - ``iss_replay[7:0]``
+     - out
+     - The read of the previous port cycle on port ``p`` was not taken and
+       must be sent again.
+   * - ``opd_lL_data[511:0]``
+     - out
+     - Lane ``L``'s 64-bit slice of each port's operand (``L`` = 0 to 3).
+   * - ``opd_lL_valid[7:0]``
+     - out
+     - The slice of port ``p`` holds a read's result.
+   * - ``opd_lL_perr[7:0]``
+     - out
+     - The slice of port ``p`` failed its parity check.
+
+A read sits in its port register in cycle ``n``. Each bank serves two reads a
+cycle: the two lowest-numbered valid ports whose tags fall in the bank win,
+and every other valid port of that bank is replayed. Two ports reading the
+same tag count as two reads. ``iss_replay[p]`` is high in ``n+1`` for a
+replayed read. A winning read's operand appears in every lane in ``n+4``, with
+``opd_lL_valid[p]`` high. The data of a slice whose valid is low is
+undefined.
+
+A read returns the value of the register's most recent writeback whose port
+cycle ``m`` is at most ``n+1``. Writebacks with ``m >= n+2`` are not seen. A
+register is written at most once between its grant and its release, so for a
+tag in use there is at most one such writeback in flight. A register never
+written since reset returns undefined data, with ``opd_lL_perr`` low.
+
+Each lane keeps two parity bits for each register: bit 0 is the XOR of bits
+0 to 31 of the slice, bit 1 the XOR of bits 32 to 63. They are written with
+every commit. ``opd_lL_perr[p]`` is high when the read's data came from the
+memory (the writeback committed by the end of ``n+1``), the register has been
+written since reset, and the stored parity does not match the data read. Any
+valid slice with its parity error flag high also sets ``STATUS.PERR``.
+
+Writeback interface (``wb_``)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``wb_valid[5:0]``
+     - in
+     - Writeback bus ``j`` carries a result.
+   * - ``wb_tag[47:0]``
+     - in
+     - Destination tag of each bus.
+   * - ``wb_lL_data[383:0]``
+     - in
+     - Lane ``L``'s 64-bit slice of each bus's result.
+   * - ``wb_credit[3:0]``
+     - out
+     - One credit returned for bank ``b`` in this cycle.
+
+The core may send a writeback to bank ``b`` only while it holds a credit for
+``b``, and spends the credit with the send. It holds no credit after reset.
+The block returns ``WB_DEPTH``+1 credits for each bank after reset, and then
+one for each writeback to the bank as the writeback is scheduled to commit,
+at most one a bank a cycle. Any number of the six buses may target one bank
+in one cycle, within the credits held.
+
+Each bank commits one write a cycle to its memory. In port cycle ``m`` the
+block schedules, for each bank, the oldest entry of the bank's write buffer,
+or if the buffer is empty the lowest-numbered new writeback to the bank. The
+write commits at the end of ``m+1``. Every other new writeback enters the
+bank's buffer at the end of ``m+1``, in bus order. A buffer entry that drains
+at an edge is not loaded again at that edge.
+
+Load return (``ld_``)
+---------------------
+
+``ld_in[287:0]`` appears on ``ld_out[287:0]`` two cycles later, through two
+register stages that have no reset and no enable.
+
+AXI4-Lite slave (``axi_``)
+--------------------------
+
+The slave runs on ``axi_clk`` and has the usual channels: ``axi_awvalid``,
+``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wvalid``, ``axi_wready``,
+``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``,
+``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``,
+``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``.
+It takes one write and one read at a time. A write is accepted when both
+``awvalid`` and ``wvalid`` are high, with ``awready`` and ``wready`` high
+together for one cycle. Byte strobes apply to every writable field. Reads of
+unmapped addresses return 0 with OKAY, and writes to them are ignored with
+OKAY. When a read and a write of the same register are accepted in the same
+cycle, the order between them is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50524601
+     - Block identifier and revision.
+   * - 0x004
+     - ``CAP0``
+     - RW
+     - 128
+     - Thread 0 cap, bits 8:0.
+   * - 0x008
+     - ``CAP1``
+     - RW
+     - 128
+     - Thread 1 cap, bits 8:0.
+   * - 0x00C
+     - ``CAP_MIN``
+     - RW
+     - 32
+     - Lowest cap that the interval move leaves, bits 8:0.
+   * - 0x010
+     - ``CAP_MAX``
+     - RW
+     - 224
+     - Highest cap that the interval move makes, bits 8:0.
+   * - 0x014
+     - ``CAP_STEP``
+     - RW
+     - 8
+     - Registers moved at an interval end, bits 7:0.
+   * - 0x018
+     - ``INTERVAL``
+     - RW
+     - 0
+     - Interval length in ``clk`` cycles, bits 15:0; 0 stops the cap logic.
+   * - 0x01C
+     - ``STALL_THRESH``
+     - RW
+     - 64
+     - Miss-stall cycles in an interval that mark a thread stalled, bits 15:0.
+   * - 0x020
+     - ``OCC0``
+     - RO
+     - 0
+     - Thread 0 occupancy, bits 8:0.
+   * - 0x024
+     - ``OCC1``
+     - RO
+     - 0
+     - Thread 1 occupancy, bits 8:0.
+   * - 0x028
+     - ``STALL0``
+     - RO
+     - 0
+     - Thread 0 miss-stall cycles in the last complete interval, bits 15:0.
+   * - 0x02C
+     - ``STALL1``
+     - RO
+     - 0
+     - Thread 1 miss-stall cycles in the last complete interval, bits 15:0.
+   * - 0x040
+     - ``STATUS``
+     - RW1C
+     - 0
+     - Bit 0 ``PERR``: a parity error was seen on an operand.
+   * - 0x044
+     - ``CONFIG``
+     - RO
+     - ``WB_DEPTH``
+     - Bits 3:0 hold ``WB_DEPTH``.
+
+Lane partition ports
+--------------------
+
+``prf_lane`` is instantiated as ``u_lane0`` to ``u_lane3``. All four lanes
+take the same ``ctl_`` inputs. Its ports other than ``clk``, ``rst_n``
+(synchronous, from the top's synchronizer) and the scan ports are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Cycle
+     - Description
+   * - ``wb_data[383:0]``
+     - in
+     - ``m-1``
+     - Writeback slices, into the lane's port register.
+   * - ``opd_data[511:0]``, ``opd_valid[7:0]``, ``opd_perr[7:0]``
+     - out
+     - ``n+4``
+     - Operand slices and flags, from the operand register.
+   * - ``ctl_rd_en[7:0]``, ``ctl_rd_addr[47:0]``
+     - in
+     - ``n+1``
+     - Read of bank port ``q = 2b+k`` (bank ``b``, macro ``k``) and its row,
+       into the lane's input register.
+   * - ``ctl_opd_valid[7:0]``, ``ctl_opd_src[31:0]``
+     - in
+     - ``n+3``
+     - For each output port: valid, and its source (0 to 7 bank port ``q``
+       after the merge, 8 to 13 bypass slot of bus ``j = src-8``).
+   * - ``ctl_merge_sel[23:0]``, ``ctl_par_en[7:0]``
+     - in
+     - ``n+3``
+     - For each bank port: 0 takes the memory word, ``e+1`` takes entry ``e``
+       of the bank's write buffer; and the parity check enable.
+   * - ``ctl_wr_en[3:0]``, ``ctl_wr_addr[23:0]``, ``ctl_wr_src[15:0]``
+     - in
+     - ``m+1``
+     - For each bank: commit, its row, and its source (0 to 5 the second
+       data register of bus ``j``, 8+``e`` buffer entry ``e``).
+   * - ``ctl_ld_en[5:0]``, ``ctl_ld_bank[11:0]``, ``ctl_ld_entry[17:0]``
+     - in
+     - ``m+1``
+     - For each bus: load into buffer entry ``ld_entry`` of bank ``ld_bank``
+       at the end of the cycle.
+   * - ``sts_perr``
+     - out
+     - ``n+4``
+     - OR of ``opd_valid & opd_perr``.
+
+The lane's bypass register takes all six second data registers at the end of
+``m+1`` and feeds the crossbar in ``m+2``. The memory model returns the old
+word when a row is read at the edge that writes it.

@@ -1,0 +1,20 @@
+// Two-flop synchronizer
+module prf_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= async_in;
+    stage2 <= stage1;
+  end
+
+  assign sync_out = stage2;
+
+endmodule

@@ -1,0 +1,32 @@
+# Navigatrix-PRF lane partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 50000
+
+[limits]
+ir_drop_pct = 1.2
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+
+# Clocks by mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.111111
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["func"]
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
