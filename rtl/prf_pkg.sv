@@ -2,7 +2,7 @@
 package prf_pkg;
 
   // Write-buffer entries per bank in each lane (2 to 6 allowed)
-  localparam int WB_DEPTH = 4;
+  localparam int WB_DEPTH = 6;
 
   // Register file shape
   localparam int NUM_REGS = 256;
