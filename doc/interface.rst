@@ -422,6 +422,163 @@ cycle, the order between them is free.
      - ``WB_DEPTH``
      - Bits 3:0 hold ``WB_DEPTH``.
 
+Requests that meet
+------------------
+
+This section gives the outcome wherever two requests meet on one register,
+bank or checkpoint. Each outcome follows from the rules above.
+
+Reads of one register
+~~~~~~~~~~~~~~~~~~~~~
+
+Two ports that read the same tag in one port cycle are two reads of its bank.
+Both win if they are the two lowest-numbered valid ports of the bank, and both
+get the same data and flags in ``n+4``. A third valid port on the bank is
+replayed, whatever its tag.
+
+A read and a writeback of one register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read has port cycle ``n`` and the writeback port cycle ``m``. The register
+held value ``A`` before the writeback, which writes ``B``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``m``
+     - Data in ``n+4``
+     - Parity checked
+   * - ``n-1``
+     - ``B``
+     - if the write has committed by the end of ``n+1``
+   * - ``n``
+     - ``B``
+     - if the write has committed by the end of ``n+1``
+   * - ``n+1``
+     - ``B``
+     - no
+   * - ``n+2``
+     - ``A``
+     - as for any read of ``A``
+
+A write that waits in the bank's buffer past the end of ``n+1`` is returned
+from the buffer, without a parity check. The data returned does not depend on
+the number of other writebacks to the bank.
+
+Several writebacks to one bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writebacks to one bank in one port cycle ``m``, each spending its own credit,
+are all taken. If the bank's buffer holds entries, its oldest entry commits at
+the end of ``m+1`` and every new writeback enters the buffer in bus order.
+Otherwise the lowest-numbered new writeback commits at the end of ``m+1`` and
+the others enter the buffer in bus order. Entries then commit one a cycle,
+oldest first. Each is seen by reads with ``n >= m-1``, as given above. Two
+writebacks to one tag in one port cycle are a protocol error, because a
+register is written at most once between its grant and its release.
+
+Example with ``WB_DEPTH`` = 4 and an empty buffer: five writebacks to bank 0
+in ``m`` (the five credits after reset) commit at the ends of ``m+1`` to
+``m+5``. Their credits return in ``m+1`` to ``m+5``, one a cycle, so the
+sixth writeback to bank 0 can have port cycle ``m+2``.
+
+Refusal followed by younger requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rename learns of a refusal in the cycle after the refused port cycle, so it
+has sent one more group by then. Example for thread 0 with ``cap[0]`` one
+above ``occ[0]`` (rows are port cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Slots (thread)
+     - Create
+     - Outcome
+   * - ``k``
+     - 0: T0, 1: T0, 2: T1
+     - T0 after slot 2
+     - Slot 0 granted, slot 1 refused, slot 2 granted to T1. The create is
+       dropped, because slot 1 of T0 was refused.
+   * - ``k+1``
+     - 0: T0, 1: T1, and a release of T0
+     - T0 after slot 1
+     - Slot 0 dropped (no retry), slot 1 granted to T1, create dropped. The
+       release brings ``occ[0]`` back to one below the cap.
+   * - ``k+2``
+     - 0: T0 with retry, 1: T0
+     - T0 after slot 1
+     - Slot 0 granted, slot 1 refused by the cap. The create is accepted,
+       since it precedes slot 1, and its row holds the grant of slot 0.
+
+No grant of thread 0 is ever younger than a dropped request of thread 0, so
+every accepted row holds exactly the registers of the requests that precede
+it (*Navigatrix-PRF design review*, DR-01 and DR-02). Thread 1 is not affected.
+
+Checkpoints and flushes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Create of ``t`` in ``k-1``, flush of ``t`` in ``k``
+     - The checkpoint is live in ``k`` and may be the flush target. The walk
+       reads its row as written.
+   * - Create and flush of ``t`` in the same port cycle
+     - The create is dropped and ``ren_ckpt_dropped`` is high in ``k+1``.
+   * - Create of one thread while the other flushes or walks
+     - Independent, the create is taken as usual.
+   * - Release of ``t`` during ``t``'s walk
+     - The bit is cleared at the end of the port cycle, as usual, and the tag
+       is held back from ``t``. It stays clear after the walk.
+   * - Release of ``t`` in the flush's own port cycle
+     - Applied as usual before the walk reads any row.
+   * - Both threads flush in one port cycle, or one while the other walks
+     - Each thread walks its own memory. Each ``ren_busy`` bit falls on its
+       own walk's end.
+   * - Requests of the other thread during a walk
+     - Served as usual. A tag that the walk frees becomes free to the other
+       thread at some cycle before ``ren_busy[t]`` falls.
+
+AXI4-Lite accesses and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Access accepted, then ``clk`` enters reset before the register file
+       performs it
+     - Completed with SLVERR, ``rdata`` 0. A write has no effect.
+   * - Access accepted and performed, then ``clk`` enters reset
+     - Completed with OKAY and its data. The written register is then reset
+       with the rest of the ``clk`` domain.
+   * - ``awvalid``, ``wvalid`` or ``arvalid`` held while either domain is in
+       reset
+     - Not accepted. The access is accepted after both domains have left
+       reset, and then behaves as any other.
+   * - Access accepted, then ``axi_clk`` enters reset
+     - A write may or may not take effect. The response is lost, and a read's
+       data too.
+   * - Access in the first cycle in which ready is high again after a reset
+     - Accepted and performed as usual.
+
+Credits
+~~~~~~~
+
+A credit pulse on ``wb_credit[b]`` in cycle ``x`` may be spent by a writeback
+whose port cycle is ``x+1`` or later, that is, one driven in ``x``. The core
+counts its credits a bank, spends one with each writeback to the bank, and
+may spend several on one bank in one cycle. A writeback never waits once it
+is sent, so the visibility rule counts from its port cycle. With the
+``WB_DEPTH``\ +1 credits in use, one writeback a bank a cycle goes on without
+a gap, because each commit's credit returns in the next cycle and is spent in
+the cycle after.
+
 Lane partition ports
 --------------------
 

@@ -1,0 +1,701 @@
+Navigatrix-PRF specification
+============================
+
+Navigatrix-PRF is the vector physical register file of one core. It holds 256
+registers of 256 bits shared by two threads, hands out register tags to
+rename, reads eight operands and takes six writebacks a cycle, and returns each
+register to the pool at retire. It is built in ASAP7 for a 900 MHz core clock
+as a top level with four identical hardened lane partitions in a row along its
+north edge. Lane ``L`` holds bits ``64L`` to ``64L+63`` of every register, so a
+lane is a complete 64-bit register file with its own crossbar, and the top
+holds everything that decides which register is read, written or allocated.
+
+What the core sees at the ports is fixed in *Navigatrix-PRF interface*. This
+document explains how the block meets it, and why the sizes, budgets and
+margins are what they are.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - Lane partition
+     - ``prf_lane``
+     - ``u_lane0`` to ``u_lane3``, hardened once
+     - 25,000
+     - 8 ``fakeregfile_64x64``
+   * - Top
+     - ``prf_top``
+     - one
+     - 16,000 of its own
+     - 2 ``fakeram7_64x256``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Modules
+     - Contents
+   * - top
+     - free pool
+     - ``prf_alloc``, ``prf_free_pool``
+     - allocation and held-back vectors, find-first, grants, releases, occupancy
+   * - top
+     - checkpoint control
+     - ``prf_ckpt_ctrl``, ``prf_ckpt_ram``
+     - one ``fakeram7_64x256`` a thread (``u_ckpt_ram0``, ``u_ckpt_ram1``),
+       checkpoint writes, flush walk
+   * - top
+     - cap logic
+     - ``prf_cap_logic``
+     - caps, interval counter, miss-stall counters and snapshots, registers
+       at word offsets 0x0 to 0xF
+   * - top
+     - read arbitration
+     - ``prf_read_arb``
+     - issue port registers, bank decode, port priority, replay, read controls
+       to the lanes
+   * - top
+     - write control
+     - ``prf_write_ctrl``, ``prf_forward``
+     - write-buffer tags and order (the plan), write schedule, credits,
+       forwarding compare, written-since-reset vector
+   * - top
+     - AXI4-Lite
+     - ``prf_axi_slave``, ``prf_regfile``
+     - slave on ``axi_clk``, register file on ``clk``
+   * - top
+     - load return
+     - ``prf_load_return``
+     - two register stages on the 288-bit bus
+   * - lane
+     - bank (4)
+     - ``prf_bank``, ``prf_regfile_ram``
+     - two macros written together, 64 x 2 parity flops, write mux
+   * - lane
+     - writeback pipe
+     - ``prf_wb_pipe``
+     - port register, second data register, bypass register
+   * - lane
+     - write buffer (4)
+     - ``prf_write_buffer``
+     - ``WB_DEPTH`` entries of 64 bits, clock-gated per entry
+   * - lane
+     - crossbar
+     - ``prf_crossbar``
+     - merge a bank port, 14 x 64-bit inputs to 8 outputs, parity check,
+       operand register
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``prf_clock_gate``,
+``prf_sync`` and ``prf_reset_sync`` and the macro instances. Every register is
+reset synchronously inside its own domain, because ASAP7 has no scan flop with
+an asynchronous reset.
+
+Read pipeline
+-------------
+
+Cycle ``n`` is the port cycle of a read tag. A bank is two macros written
+together, one per read port, so each bank serves two reads a cycle and the
+block serves eight when the tags are spread over the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Top
+     - Lane
+   * - ``n``
+     - Bank decode at the west edge. The two lowest-numbered valid ports of
+       each bank win. Replay flags, ``ctl_rd_en`` and ``ctl_rd_addr`` (bank
+       port ``q = 2b+k``, ``k`` = 0 for the first winner) are registered.
+     -
+   * - ``n+1``
+     - Read tags travel to the centre and are registered there.
+     - Spine arrives. Lane input register.
+   * - ``n+2``
+     - Forwarding compare at the centre, registered into ``ctl_opd_valid``,
+       ``ctl_opd_src``, ``ctl_merge_sel`` and ``ctl_par_en``.
+     - Row address sampled by the macro. The row's two parity bits are
+       registered at the same edge.
+   * - ``n+3``
+     -
+     - Macro data (0.218 ns clock to data, typical view), merge with a buffer
+       entry, 14-input crossbar, parity check, operand register.
+   * - ``n+4``
+     -
+     - Operands and flags at the lane outputs, which are the top's outputs.
+
+The forwarding compare for a won read of tag ``T`` (bank ``b``, row ``r``)
+picks the first of these that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Source
+     - ``merge_sel``
+     - ``par_en``
+   * - A writeback of ``T`` with ``m = n+1`` (the top keeps a one-cycle-old
+       copy of ``wb_valid`` and ``wb_tag``)
+     - bypass slot ``8+j``
+     - any
+     - 0
+   * - An entry ``e`` of bank ``b`` holds row ``r`` and is valid in the lane in
+       ``n+2`` (loaded by the end of ``n+1`` and not drained by then)
+     - bank port ``q``
+     - ``e+1``
+     - 0
+   * - Otherwise
+     - bank port ``q``
+     - 0 (memory)
+     - ``written_since_reset[T]``
+
+The top keeps its plan of the write buffers one cycle ahead of the lanes, so
+the compare uses a registered copy of the plan to see what the lane holds in
+``n+2``.
+
+Write pipeline
+--------------
+
+Cycle ``m`` is the port cycle of a writeback. The tags come in at the north
+centre and the data over each lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Top
+     - Lane
+   * - ``m``
+     - Schedule computed from the plan and the new tags and registered. The
+       written-since-reset bits are set and the credit of the scheduled commit
+       is registered.
+     - Data in the port register.
+   * - ``m+1``
+     - Schedule at the lanes (``ctl_wr_*``, ``ctl_ld_*``).
+     - Data in the second data register. Each bank writes its source into
+       both macros and the two parity flops of the row. Other writebacks load
+       their buffer entries. The bypass register takes all six buses.
+   * - ``m+2``
+     -
+     - Bypass register feeds the crossbar.
+
+For each bank the schedule commits the oldest buffer entry, or when the plan
+holds none for the bank, the lowest-numbered new writeback to it. Every other
+new writeback to the bank loads the lowest free entry, in bus order. The entry
+that drains in a schedule is not free for loading in the same schedule, so a
+lane entry is never loaded at the edge that drains it.
+
+Visibility rule
+~~~~~~~~~~~~~~~
+
+A read returns the most recent writeback with ``m <= n+1``. Each case finds
+the data in exactly one place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Writeback
+     - Commit (direct)
+     - Read takes it from
+   * - ``m <= n``, committed by the end of ``n+1``
+     - end of ``m+1``
+     - memory, sampled at the end of ``n+2``
+   * - ``m <= n``, still buffered at the end of ``n+1``
+     - later
+     - buffer entry, valid in ``n+2``
+   * - ``m = n+1``
+     - end of ``n+2``
+     - bypass register, loaded at the end of ``n+2``
+   * - ``m >= n+2``
+     -
+     - not seen
+
+The rule holds because the three places cover every edge without a gap. A
+commit at the end of ``n+1`` is in the macro before the address edge, and the
+macro model returns the old word only for a write at the address edge itself.
+A buffered write whose entry drains at the end of ``n+2`` is selected by the
+compare, and because that entry is not reloaded at the draining edge it still
+holds the data in ``n+3``. A direct commit at the end of ``n+2`` is exactly
+the ``m = n+1`` case, which the bypass register covers. The parity bits are
+read at the address edge, so they always belong to the word that the macro
+returns, and the check runs only when the merge takes the memory word.
+
+Credits
+~~~~~~~
+
+Each bank has a counter of credits owed to the core, loaded with
+``WB_DEPTH``\ +1 by the ``clk`` reset. In every cycle in which the counter is
+above 0, the block pulses ``wb_credit[b]`` from a register and decrements it,
+and each commit scheduled to the bank adds one. A credit visible in cycle
+``x+1`` admits a writeback whose port cycle is ``x+2`` or later.
+
+``WB_DEPTH``\ +1 credits never overflow a buffer. Count the ``WB_DEPTH``\ +1
+tokens of a bank: each is a credit held by the core, a credit on its way
+(counter or output register), or a writeback that the plan holds and has not
+yet scheduled. Suppose the plan holds ``B > 0`` entries in schedule ``m``.
+Then bank ``b`` scheduled a commit in ``m-1`` (a drain, or a direct commit
+beside the loads), whose credit was registered at the end of ``m-1`` and can
+be spent at ``m+1`` at the earliest. So at most ``WB_DEPTH - B`` credits can
+be spent in ``m``, and that is exactly the number of free entries, since the
+draining entry is not free. With ``B = 0`` one new writeback commits directly
+and at most ``WB_DEPTH`` load. Both halves of the argument depend on the
+one-cycle gap between the registered credit and its use, and on the
+no-reload rule. A credit returned from the schedule logic directly, or one
+extra credit after reset, overflows a buffer after a burst to one bank (the
+reference model's ``--extra-credit`` run shows it).
+
+The loop from a send to the next send on the same credit is three cycles, so
+with writebacks spread over the banks any depth from 2 sustains one write a
+bank a cycle. The depth only sets the burst that one bank absorbs. The block
+drains deterministically, one commit a bank a cycle in buffer order, so a
+core that cannot stall its results can reserve buffer space at issue for the
+cycle in which the result arrives. That reservation is agreed with the core
+at integration, and the testbench holds results until a credit returns.
+
+Allocation
+----------
+
+The rules are in *Navigatrix-PRF interface*, section Allocation. The free
+pool implements them as one loop in the port cycle ``k`` of the requests:
+
+1. ``free[t] = ~alloc[0] & ~alloc[1] & ~held[t]``, split into four banks of
+   64 (bank ``b`` holds bits ``b``, ``b+4``, ``b+8``, ...). Each bank has an
+   any-free flag and a find-first per thread, all in parallel.
+2. The cap compare for slot ``i`` of thread ``t`` is
+   ``occ[t] + (earlier grants of t in k) < cap[t]``. A refusal of ``t`` drops
+   every later slot of ``t``, so the count of earlier grants does not depend
+   on the bank choice, and the compare runs beside the find-first.
+3. A chain over slots 0 to 3 picks the bank from the rotation pointer, which
+   is 0 in the first cycle after reset and rises every cycle.
+4. Grant register, allocation vector and occupancy counters load at the end
+   of ``k``. Grants are visible in ``k+1``.
+
+Refusals are per thread and sticky. After a refusal the block drops every
+later request and create of that thread until the refused request comes back
+with ``ren_req_retry``, which keeps the checkpoint rows in program order when
+rename has already sent younger groups (*Navigatrix-PRF design review*, DR-01
+to DR-03). A create names the slot that it follows, and its row holds the
+grants of the earlier slots only.
+
+Hold-back
+~~~~~~~~~
+
+A checkpoint row alone cannot tell a register freed at retire and granted
+again on the wrong path from one still held by an older instruction. The
+block therefore holds a released register back from its own thread, not from
+the other one. The ``held[t]`` bits are:
+
+* set by a release of ``t`` while ``t`` has a live checkpoint, except in the
+  cycle of an accepted create of ``t``, whose row already has them clear,
+* cleared entirely by an accepted create of ``t``, or when ``t``'s live count
+  drops to 0,
+* or-ed with ``row_c & ~restored`` at the end of a flush to ``c``.
+
+Checkpoints
+~~~~~~~~~~~
+
+The checkpoint row is ``alloc[t]`` at the start of ``k``, less the releases of
+``k``, plus the grants to slots below the create's slot. It is registered at
+the end of ``k`` and written into the thread's macro in ``k+1``, which keeps
+the SRAM write out of the allocation loop. Each thread keeps its oldest and
+youngest live ids and a live count of 0 to 64.
+
+Flush walk
+~~~~~~~~~~
+
+A flush of thread ``t`` to ``c`` raises ``ren_busy[t]`` from ``k+1``. The walk
+reads rows ``c+1`` to the youngest and then row ``c``, one a cycle. It
+registers each row as it leaves the macro and ANDs it into ``alloc[t]`` in the
+next cycle. Releases during the walk clear bits as usual. After row ``c``,
+``held[t] |= row_c & ~restored``, ``c`` becomes the youngest, and a pipelined
+popcount recounts ``occ[t]``. ``ren_busy[t]`` stays high until the count is
+exact, at most ``W+6`` cycles for ``W`` rows. A create in the cycle before the
+flush is written in ``k`` and read from ``k+1`` on, so the walk sees it.
+
+Row ``c`` is read last because the hold-back needs the final restored vector.
+Taken any earlier, it misses every tag that a younger row clears later, and
+such a tag leaks. For example, take a tag ``x`` allocated before checkpoint
+``a``, so set in rows ``a`` to ``c``, released after ``c`` (clear in row
+``c+1``), and then granted again on the wrong path. The flush to ``c`` frees
+``x`` through row ``c+1``. Unless ``x`` is held back, it can be granted to
+``t`` again before the next create, and a later flush to ``a`` keeps it,
+because every row from ``a`` to ``c`` has it set. With row ``c`` last, the row
+is still in the walk's row register when the vector is final, so no second
+256-bit copy is kept. The reference model's self-test runs this case, and with
+``--wrong-walk-order`` (row ``c`` first, hold-back taken right after it) it
+reports the leaked tag.
+
+Cap logic
+---------
+
+``cap[0]`` and ``cap[1]`` start at 128. An interval counter counts ``clk``
+cycles up to ``INTERVAL`` and restarts when ``INTERVAL`` is written. Each
+thread's miss-stall counter counts the cycles with ``ren_miss_stall`` high.
+At the interval end the counts are copied to ``STALL0`` and ``STALL1`` and
+cleared, and if exactly one thread reached ``STALL_THRESH``,
+``min(CAP_STEP, cap[s] - CAP_MIN, CAP_MAX - cap[o])`` registers move from the
+stalled thread's cap to the other's. A move that would be 0 or less is not
+made. The move is registered and lands at the end of the cycle after the
+interval's last cycle. A cap written over AXI4-Lite in that cycle keeps the
+written value, and the other cap still takes its part of the move. The caps
+feed the allocation loop from registers, so a new cap applies from the next
+cycle.
+
+The register map is in *Navigatrix-PRF interface*, section AXI4-Lite slave.
+The register file sits on ``clk``. Word offsets 0x0 to 0xF reach the slave in
+the free pool, and ``STATUS`` and ``CONFIG`` sit beside the AXI logic.
+
+Parity
+------
+
+Each lane keeps two parity bits a register and bank row (bit 0 over data bits
+0 to 31, bit 1 over 32 to 63) in flops, written with every commit. A read
+registers the row's bits at its address edge and checks them in ``n+3`` only
+when ``ctl_par_en`` is high, that is, when the merge takes the memory word and
+the register was written since reset. The top keeps the 256-bit
+written-since-reset vector, because a register never written holds arbitrary
+data. A valid slice with a mismatch raises its ``opd_perr`` flag, and the OR
+over the lane (``sts_perr``) sets the sticky ``STATUS.PERR``.
+
+The testbench's macro model stores a word with bit 0 inverted while its
+injection control is armed and the write row matches, which gives a mismatch
+in every lane.
+
+Reset
+-----
+
+``rst_n`` and ``axi_rst_n`` pass through ``prf_reset_sync`` in their own
+domains, giving ``rst`` on ``clk`` and ``axi_rst`` on ``axi_clk``. Both edges
+are synchronized, so a domain enters and leaves reset two or three of its own
+cycles after the pin moves, and no asynchronous edge reaches synchronous
+logic. The lanes take ``rst_n = ~rst`` from a register in the top, one cycle
+later than the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Behaviour
+   * - ``rst_n`` alone
+     - The ``clk`` domain clears its pipelines, allocation state, checkpoints,
+       caps and registers. ``ren_busy`` is 3, no grant, refusal or create
+       response is given, every valid read tag is replayed, no operand is
+       valid and ``wb_credit`` is 0. The AXI slave holds its ready signals low
+       and answers SLVERR to an access that it had accepted and the register
+       file had not performed. After release the credit counters restart at
+       ``WB_DEPTH``\ +1 a bank and ``ren_busy`` falls.
+   * - ``axi_rst_n`` alone
+     - The slave clears its channels and holds ready and valid low. The
+       ``clk`` side clears its half of the handshake when it sees ``axi_rst``.
+       A write already accepted may or may not take effect, and its response
+       is lost. Registers on ``clk`` and all core interfaces carry on.
+   * - both
+     - Each domain behaves as when reset alone. The slave holds ready low
+       until both have left reset, so the order of the releases does not
+       matter.
+
+The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``axi_clk``
+cycles (also 16 ``clk`` cycles) for ``axi_rst_n``. The synchronizer takes two
+or three cycles at each edge, so a domain is in reset for at least its pin
+length less one cycle. Within that time:
+
+* every pipeline stage is cleared in one cycle by its synchronous reset, the
+  lanes one cycle after the top,
+* the slave sees the ``clk`` domain's ``rst`` through a ``clk`` register read
+  on ``axi_clk`` within two ``axi_clk`` cycles, closes the access in flight
+  with SLVERR and holds ready low,
+* the ``clk`` side sees ``axi_rst`` within one ``axi_clk`` cycle and clears
+  its acknowledge level, so both halves of the toggle handshake restart
+  together,
+* the credit counters are reloaded and the core clears its own counts.
+
+That needs about five cycles of the domain in reset, so 16 and 8 leave a
+factor of two or more. Because the core clears its credits while ``rst_n`` is
+low and the block returns ``WB_DEPTH``\ +1 a bank, one a cycle, only after
+``rst`` falls, no writeback can be sent around the release and lost with its
+credit. Port input registers are not reset, so a request in the first cycle
+after a release is seen.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk``
+     - 1.111111 ns
+     - core clock, enters at the south centre
+   * - ``axi_clk``
+     - 2.222222 ns
+     - input, rising edges coincide with every other ``clk`` rising edge
+   * - both, ``shift`` mode
+     - 10 ns
+     - ``scan_en`` high
+
+The two clocks are synchronous, so the crossing between the slave and the
+register file is a toggle handshake on timed paths both ways with no
+synchronizer, and the constraints time it as an ordinary 2:1 relation. In
+``func`` mode ``scan_en`` is held at 0 by case analysis. Every register group
+with an enable of 8 bits or more gets a ``prf_clock_gate``, whose test enable
+is ``scan_en``, so in shift mode every gate is open.
+
+The top's tree feeds each lane's clock pin early by that lane's own insertion
+delay, which its timing view carries. Lane and top registers then see the
+same mean arrival, and the port budgets below, all counted from that mean
+arrival, add across the boundary.
+
+Scan
+----
+
+Each level has its own chains, each on one clock, balanced to at most about
+1,500 flops, so no chain crosses a partition boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops (estimate)
+     - Chains
+     - Top scan ports
+   * - lane
+     - about 3,400
+     - 4 on ``clk``, about 850 flops each
+     - ``4+4L`` to ``7+4L``, passed through to lane ``L``
+   * - top
+     - about 3,600 on ``clk``, about 150 on ``axi_clk``
+     - 3 on ``clk``, 1 on ``axi_clk``
+     - 0 to 2 (``clk``), 3 (``axi_clk``)
+
+The lane's flops are the writeback port, second data and bypass registers
+(3 x 384), the buffers (4 x 4 x 64), the parity flops (4 x 128), the operand
+register (512 and 16 flags) and about 210 control input flops. The top's are
+mainly the allocation, held-back and written vectors (1,280), the load-return
+stages (576), the checkpoint row register (256) and the port and pipeline
+registers.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The eight macros are 8.36 x 28 um, 1,873 um² in all. For the cells we take an
+average of 0.153 um²: about 3,400 scan flops (``SDFHx1``, 0.365 um²) make
+1,240 um², and about 21,600 gates averaging 0.12 um², between ``NAND2xp5``
+(0.058 um²) and ``AO22x1`` (0.131 um²) since the crossbar is mostly AND-OR
+cells, make 2,590 um². That is 3,830 um² of cells and 5,700 um² in all, which
+at 46% utilization needs 12,390 um². At 2:1 that gives 157 x 79 um (the die
+is 157.032 x 79.11 um, on the track grid).
+
+The macros sit along the south edge as four facing pairs. Each pair's pin
+edges look into a shared channel of 8 um, so a bank's write bus serves both
+macros, and the pair centres are 39 um apart. The crossbar, operand registers
+and writeback registers form a band along the north edge under the ``opd_``
+and ``wb_`` pins, and the buffers and parity flops lie between. The lane
+routes on M1 to M6 and brings its supplies out on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Contents
+   * - north
+     - 912
+     - ``wb_data`` (384), ``opd_data`` (512), ``opd_valid``, ``opd_perr``,
+       on M5 at about 0.17 um a pin
+   * - south
+     - 220
+     - ``ctl_`` (208) read controls west and write controls east,
+       ``sts_perr``, ``clk``, ``rst_n``, scan at the centre
+   * - east, west
+     - 0
+     -
+
+Top
+~~~
+
+The top is 725 x 126 um. Its width is the row of lanes, 4 x 157 um and
+3 x 10 um channels, 658 um, plus about 62 um at the west end for the
+checkpoint macros (33.25 x 46.8 um each, stacked, pins facing east) beside
+the free pool and arbitration, and 5 um at the east end. Its height is the
+5 um north strip, the 79 um lanes and a south strip of 42 um, which holds the
+spine, the write control at the centre and the AXI logic at the east, and
+which lets the west column stack the two checkpoint macros with their halos.
+The top's cells fill only about 13% of its own area, so the outline is set by
+the lanes, the pins and the wires, not by the cells.
+
+The north strip holds the top's buffer for each north port, in line with the
+lane pin that the port meets. Every top port needs a buffer, and the top can
+cross a lane only on M7, so the buffers cannot sit inside the lane outline.
+A lane's 912 buffers (``BUFx4``, 0.378 um wide) fill 345 um of row over its
+157 um, so they take about 2.2 of the strip's 18 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Contents
+   * - north
+     - 3,994
+     - over each lane its ``opd_`` (528) and ``wb_lL_data`` (384) pins, and
+       at the centre ``wb_valid``, ``wb_tag``, ``wb_credit`` and ``ld_out``
+       (346)
+   * - west
+     - 204
+     - ``ren_`` (124), ``iss_`` (80)
+   * - east
+     - 108
+     - AXI4-Lite (106), ``axi_clk``, ``axi_rst_n``
+   * - south
+     - 331
+     - ``ld_in`` (288) and ``clk`` at the centre, ``rst_n``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+
+The centre channel between lanes 1 and 2 carries about 350 vertical wires in
+10 um (the load-return bus and the writeback tags down to write control). That
+is tight on M3 and M5 beside the supply straps, so some north-centre pins go
+on M7 over lanes 1 and 2. The load-return bus has its first stage near the
+south pins and its second at the mouth of the centre channel, and it crosses
+the spine on the vertical layers. The spine runs east along the south strip
+to each lane's south edge. The top routes on M1 to M7 and crosses the lanes
+on M7 only.
+
+Power
+~~~~~
+
+The static IR-drop allowance of 2% is split 1.2% to the lane and 0.8% to the
+top, since their drops add. At 0.7 V that is 8.4 mV and 5.6 mV. Analysis uses
+1.5 mW for each ``fakeregfile_64x64`` (12 mW a lane) and 3 mW for each
+``fakeram7_64x256`` (6 mW in the top), and cell power from the workload's
+activity. The kit's views of both macros carry clock energy of their own that
+would come on top of those figures, so the flow makes run-time copies of the
+views without internal power, and sign-off reads those. The top's M7 straps
+feed the lanes' M6 pins. For the top's analysis, each hardened lane's power
+from its own run is drawn at its supply pins, and the M7 straps are sized for
+0.8% with that load.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner with a 1.111 ns period and 0.035 ns setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Allowance
+   * - Allocation loop (free vector, find-first, cap compare, vector update)
+     - one cycle, flop to flop
+   * - Writeback tag port to schedule register and to credit register
+     - 1.111 - 0.610 - 0.035 = 0.466 ns less derate, with the logic at the
+       centre pins
+   * - Arbitration register to the far lane's input register
+     - one cycle for about 600 um of spine
+   * - Macro clock to data (0.218 ns typical, derated 10%) through merge,
+       crossbar and parity to the operand register
+     - one cycle
+   * - Operand register to ``opd_`` pin
+     - 1.111 - 0.445 - 0.035 = 0.631 ns
+   * - Load return, pin to first stage and second stage to pin
+     - 1.111 - 0.390 - 0.035 = 0.686 ns each
+   * - Scan shift
+     - 10 ns
+
+Placed timing with scan flops, clock gates, derates and uncertainty must come
+within about 5% of the period before routing starts.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The lane's budgets follow from the top's. They are counted from the mean clock
+arrival, like the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane port
+     - Budget
+     - Derivation
+   * - ``wb_data`` in
+     - 0.660 ns
+     - top's 0.610 ns plus about 50 ps for the port buffer in the north strip
+   * - ``ctl_rd_*`` in
+     - 0.650 ns
+     - top's arbitration register at the west, up to about 600 um of spine
+   * - other ``ctl_`` in
+     - 0.400 ns
+     - centre registers, under 400 um
+   * - ``rst_n`` in
+     - 0.500 ns
+     - top's register at the centre, fanned out to four lanes
+   * - ``opd_*`` out
+     - 0.505 ns
+     - top's 0.445 ns plus about 60 ps for the strip buffer and its wire
+   * - ``sts_perr`` out
+     - 0.600 ns
+     - into the status register at the top's centre
+
+A lane input budget leaves ``1.111 - budget - 0.035`` ns for the lane's own
+path to its first register, so ``wb_data`` leaves 0.416 ns and ``ctl_rd_*``
+0.426 ns. These budgets serve the lane's own runs only. The proof is flat
+timing across the hierarchy with each level's parasitics, which the project's
+script runs on the assembled top.
+
+Late changes
+------------
+
+Both changes touch only the top, add at most 300 cells to existing clock-gate
+leaves and scan chains, and run as scripts on the routed base database. The
+units that they touch are placed with room beside them.
+
+ECO 1: read arbitration loss bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each read port keeps two loss bits as a saturating count 0 to 2. A valid port
+that wins clears its count, a valid port that loses adds one up to 2, and an
+idle port keeps its count. In each bank the higher count is served first, and
+ports of equal count 0 or 1 go in port order. Ports at count 2 go in port
+order in one cycle and in reverse port order in the next, from a one-bit
+toggle that flips every cycle and is 0 after reset.
+
+The alternation is needed. With port order among the ports at count 2 as
+well, eight ports on one bank starve ports 6 and 7, because ports 0 to 5
+reach count 2 again every three cycles and always win the tie. With the
+toggle, a read that is sent again every cycle loses at most 5 times in a row
+and is served by its sixth attempt (ports 2 to 5; ports 0, 1, 6 and 7 at most
+3 losses). These bounds come from a search over every reachable count state
+and every pattern of valid ports (the reference model's ``--eco1-bound``, about a
+minute), and the self-test checks them with eight ports on one bank. The same
+search with port order at count 2 (``--eco1-port-order``) finds no bound for
+ports 6 and 7. The change adds 17 flops, the count update and a second
+priority order a bank.
+
+ECO 2: cap floor
+~~~~~~~~~~~~~~~~
+
+A slot of thread ``t`` whose ``occ[t]`` plus earlier grants to ``t`` in the
+cycle is below 40 skips the cap compare. Everything else stays, so a thread
+under 40 can still be refused for lack of a free bank, and the refusal is
+still sticky. The compare against the constant 40 runs beside the cap compare
+and adds one gate to the grant condition inside the allocation loop.
+
+Status
+------
+
+The two late changes are not built yet, and no layout or sign-off run has
+been made. The sizes, flop counts and budgets here are estimates until the
+runs listed in *Navigatrix-PRF design review* replace them.
