@@ -1,0 +1,81 @@
+# Session setup shared by the layout stages: LEVEL names the level
+
+set level $::env(LEVEL)
+source flow/common/kit.tcl
+source flow/$level.cfg.tcl
+source flow/common/checks.tcl
+set build_dir [file join build $level]
+file mkdir $build_dir
+
+set_thread_count 8
+suppress_message PPL 70
+
+# Timing views at one corner, the slow one unless CORNER names another
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+foreach lib [kit_cell_libs $corner] {
+  read_liberty $lib
+}
+foreach macro $macro_masters {
+  read_liberty [kit_macro_lib $macro]
+}
+foreach block $hard_blocks {
+  read_liberty [file join build abstract ${block}_$corner.lib]
+}
+
+# Physical views, for a stage that starts from a netlist
+proc read_physical_views {} {
+  global kit_tech_lef kit_cell_lefs macro_masters hard_blocks
+  read_lef $kit_tech_lef
+  foreach lef $kit_cell_lefs {
+    read_lef $lef
+  }
+  foreach macro $macro_masters {
+    read_lef [kit_macro_lef $macro]
+  }
+  foreach block $hard_blocks {
+    read_lef [file join build abstract $block.lef]
+  }
+}
+
+# Constraints, wires and cell choices once the design is linked
+proc read_timing_setup {{mode func}} {
+  global design kit_rc_file kit_dont_use
+  read_constraints constraints/$design.$mode.sdc
+  source $kit_rc_file
+  set_dont_use $kit_dont_use
+}
+
+# Routing layers, once the tracks are made
+proc set_layers {} {
+  global signal_layers clock_layers
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# Instances of the given masters, in name order
+proc find_instances {masters} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_instance_names $found]
+}
+
+proc compare_instance_names {first second} {
+  string compare -nocase [$first getName] [$second getName]
+}
+
+# Hardened partitions
+proc find_blocks {} {
+  global hard_blocks
+  return [find_instances $hard_blocks]
+}
+
+# Database and DEF checkpoint of a stage
+proc write_checkpoint_files {stage} {
+  global build_dir design
+  write_db [file join $build_dir $stage.odb]
+  write_def [file join $build_dir $stage.def]
+  write_verilog [file join $build_dir $stage.v]
+}
