@@ -1,0 +1,71 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Timing is at SS with
+5% derate (10% on the typical-only macro views) and 35 ps setup uncertainty.
+Placement figures use estimated parasitics and ideal clocks. Figures that
+rest on the lane's abstract or on the typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - lane-synth-depth
+     - lane
+     - b3aa69f (RTL)
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,544 / 17,994 / 21,003
+     - 4,058 / 4,521 / 5,006
+     - :doc:`lane-synth-depth`
+   * - top-place-1
+     - top
+     - 6667b8e (flow, early RTL)
+     - global placement
+     - -287.8
+     - -7,034
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top-place`
+   * - top-place-2
+     - top
+     - 6667b8e
+     - global placement
+     - +57.2
+     - 0
+     - +12.6
+     - 0.9 to 1.4% of die over capacity (trial route)
+     - n/a
+     - 37,193
+     - 4,652 cells, 89,582 core
+     - :doc:`top-place`
+   * - lane-place-1
+     - lane
+     - 6667b8e
+     - global placement
+     - +64.7
+     - 0
+     - +6.7
+     - 15 edges (trial route)
+     - n/a
+     - 25,720
+     - 3,797 cells, 11,917 core
+     - :doc:`lane-place`
