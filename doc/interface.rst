@@ -70,7 +70,7 @@ domain is in reset its interfaces refuse every transfer:
   response is lost. Register contents on ``clk`` are kept, and the rename,
   issue and writeback interfaces carry on.
 
-After ``clk`` leaves reset the block returns ``WB_DEPTH``+1 credits for each
+After ``clk`` leaves reset the block returns ``WB_DEPTH``\ +1 credits for each
 bank, one a cycle, and ``ren_busy`` falls. The core must clear its own
 writeback credit counts while ``rst_n`` is low.
 
@@ -310,7 +310,7 @@ Writeback interface (``wb_``)
 
 The core may send a writeback to bank ``b`` only while it holds a credit for
 ``b``, and spends the credit with the send. It holds no credit after reset.
-The block returns ``WB_DEPTH``+1 credits for each bank after reset, and then
+The block returns ``WB_DEPTH``\ +1 credits for each bank after reset, and then
 one for each writeback to the bank as the writeback is scheduled to commit,
 at most one a bank a cycle. Any number of the six buses may target one bank
 in one cycle, within the credits held.
@@ -477,10 +477,11 @@ oldest first. Each is seen by reads with ``n >= m-1``, as given above. Two
 writebacks to one tag in one port cycle are a protocol error, because a
 register is written at most once between its grant and its release.
 
-Example with ``WB_DEPTH`` = 4 and an empty buffer: five writebacks to bank 0
-in ``m`` (the five credits after reset) commit at the ends of ``m+1`` to
-``m+5``. Their credits return in ``m+1`` to ``m+5``, one a cycle, so the
-sixth writeback to bank 0 can have port cycle ``m+2``.
+Example with ``WB_DEPTH`` = 6 and an empty buffer: six writebacks to bank 0
+in ``m`` commit at the ends of ``m+1`` to ``m+6``, one a cycle. Their credits
+are counted at the end of ``m`` to ``m+5`` and leave on ``wb_credit[0]`` one a
+cycle, so the core never holds more than seven writes to the bank that have
+not been scheduled to commit.
 
 Refusal followed by younger requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -579,6 +580,40 @@ is sent, so the visibility rule counts from its port cycle. With the
 a gap, because each commit's credit returns in the next cycle and is spent in
 the cycle after.
 
+Further rules
+~~~~~~~~~~~~~
+
+* Checkpoint ids. After reset the first create of a thread uses id 0. Every
+  later create uses one above the thread's youngest id, which is the last id
+  created or flushed to, also when no checkpoint is live.
+* A free and a flush of one thread in the same port cycle are a protocol
+  error. A create, free or flush of a busy thread is ignored, with no
+  response. A free with no live checkpoint is ignored. A ``ren_ckpt_slot``
+  above 4 acts as 4.
+* A slot with ``retry`` set and no pending refusal is served as a plain
+  request.
+* ``ren_busy[t]`` is high in the first cycle after the domain leaves reset.
+  A request driven in the first cycle in which rename sees ``ren_busy[t]`` low
+  is served. The first served port cycle after reset has ``r`` = 1.
+* During a walk of ``W`` rows, row ``i`` (0 for the first row read) is applied
+  to ``alloc[t]`` at the end of busy cycle ``i+2``, so a tag that the walk
+  frees is free to the other thread from the next cycle. ``ren_busy[t]`` is
+  high for ``W+5`` cycles.
+* The miss-stall counts cover the ``INTERVAL`` port cycles of
+  ``ren_miss_stall`` up to and including the interval's last cycle. The move
+  is computed from the caps of that cycle and lands one cycle later. A cap
+  write in the last cycle cancels the move. A cap write in the move cycle wins
+  for that cap, and the other cap still moves. A cap already below
+  ``CAP_MIN`` or above ``CAP_MAX`` makes the move 0. A write to ``INTERVAL``
+  restarts the interval.
+* A register is written at most once between its grant and its release, and
+  a writeback to a tag follows the previous writeback to that tag by at
+  least ``WB_DEPTH``\ +2 port cycles, so no tag has two writes in the
+  buffers at once. The core drops the results of squashed instructions
+  before ``wb_``.
+* Reads in flight when the ``clk`` domain enters reset may still give valid
+  operands in the first two cycles of the reset. None appear after that.
+
 Lane partition ports
 --------------------
 
@@ -630,6 +665,26 @@ take the same ``ctl_`` inputs. Its ports other than ``clk``, ``rst_n``
      - out
      - ``n+4``
      - OR of ``opd_valid & opd_perr``.
+
+The Cycle column gives the cycle in which the top drives the pins. The lane
+registers ``ctl_rd_*`` at the end of ``n+1``, and uses the ``n+3`` and
+``m+1`` groups straight from the pins in that cycle. The top keeps to these
+rules, and the lane gives no defined result otherwise:
+
+* ``ctl_opd_valid[p]`` with a source ``q`` below 8 follows ``ctl_rd_en[q]``
+  two cycles earlier.
+* ``ctl_par_en[q]`` is 0 unless ``ctl_merge_sel`` of ``q`` is 0, because the
+  lane checks the raw memory word.
+* No two buses load the same entry of a bank in one cycle, and an entry that
+  commits in a cycle is not loaded in it.
+* Unused codes (``ctl_opd_src`` 14 and 15, ``ctl_merge_sel`` above
+  ``WB_DEPTH``, ``ctl_wr_src`` 6, 7 and ``8+WB_DEPTH`` up) are not driven.
+  The lane gives zero data for them.
+* ``ctl_wr_en`` and ``ctl_ld_en`` are 0 while the lane is in reset.
+
+The lane's ``rst_n`` clears its read-enable register and the ``opd_valid``
+and ``opd_perr`` flags. ``opd_perr`` is 0 whenever ``opd_valid`` is 0.
+``sts_perr`` is combinational from the flag registers.
 
 The lane's bypass register takes all six second data registers at the end of
 ``m+1`` and feeds the crossbar in ``m+2``. The memory model returns the old
