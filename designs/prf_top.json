@@ -1,0 +1,49 @@
+{
+  "top": "prf_top",
+  "files": [
+    "rtl/prf_pkg.sv",
+    "rtl/prf_clock_gate.sv",
+    "rtl/prf_sync.sv",
+    "rtl/prf_reset_sync.sv",
+    "rtl/prf_regfile_ram.sv",
+    "rtl/prf_bank.sv",
+    "rtl/prf_wb_pipe.sv",
+    "rtl/prf_write_buffer.sv",
+    "rtl/prf_crossbar.sv",
+    "rtl/prf_lane.sv",
+    "rtl/prf_ckpt_ram.sv",
+    "rtl/prf_free_pool.sv",
+    "rtl/prf_ckpt_ctrl.sv",
+    "rtl/prf_cap_logic.sv",
+    "rtl/prf_alloc.sv",
+    "rtl/prf_read_arb.sv",
+    "rtl/prf_forward.sv",
+    "rtl/prf_write_ctrl.sv",
+    "rtl/prf_regfile.sv",
+    "rtl/prf_axi_slave.sv",
+    "rtl/prf_load_return.sv",
+    "rtl/prf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111111, "target_ns": 1.111111},
+    {"port": "axi_clk", "period_ns": 2.222222, "target_ns": 2.222222}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "prf_tb",
+    "files": ["tb/prf_sim_pkg.sv", "tb/prf_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/prf_model.py",
+  "macros": ["fakeregfile_64x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top.cfg.tcl", "sdc": ["constraints/prf_top.func.sdc"]},
+  "goal": {"figure": "bench_read_rate", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
