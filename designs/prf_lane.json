@@ -41,6 +41,7 @@
       "rtl/prf_load_return.sv",
       "rtl/prf_top.sv",
       "tb/prf_sim_pkg.sv",
+      "tb/prf_tb_pkg.sv",
       "tb/prf_tb.sv"
     ],
     "inc": [],
@@ -48,8 +49,20 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random",
+      "+test=refusal",
+      "+test=parity",
+      "+test=caps",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=random +seed=2",
+      "+test=refusal +seed=3",
+      "+test=reset_both +seed=4"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/prf_model.py",

@@ -26,24 +26,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111111, "target_ns": 1.111111},
-    {"port": "axi_clk", "period_ns": 2.222222, "target_ns": 2.222222}
+    {
+      "port": "clk",
+      "period_ns": 1.111111,
+      "target_ns": 1.111111
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.222222,
+      "target_ns": 2.222222
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "prf_tb",
-    "files": ["tb/prf_sim_pkg.sv", "tb/prf_tb.sv"],
+    "files": [
+      "tb/prf_sim_pkg.sv",
+      "tb/prf_tb_pkg.sv",
+      "tb/prf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=refusal",
+      "+test=parity",
+      "+test=caps",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=random +seed=2",
+      "+test=refusal +seed=3",
+      "+test=reset_both +seed=4"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/prf_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_64x256",
+    "prf_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top.cfg.tcl", "sdc": ["constraints/prf_top.func.sdc"]},
-  "goal": {"figure": "bench_read_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top.cfg.tcl",
+    "sdc": [
+      "constraints/prf_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
