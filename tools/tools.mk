@@ -8,3 +8,4 @@ LAYOUT = laypnr -exit
 
 # Equivalence of the lane's placed netlist with its RTL
 EQUIVALENCE = python3 tools/equivalence.py
+BENCH = bash tools/run_bench.sh

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Every bench run in Verilator and in the simulator, from the repository root
+# Every bench run in Verilator and in Poppy, from the repository root
 set -u
 cd "$(dirname "$0")/.."
 out=build/bench
