@@ -601,8 +601,9 @@ Further rules
   high for ``W+5`` cycles.
 * The miss-stall counts cover the ``INTERVAL`` port cycles of
   ``ren_miss_stall`` up to and including the interval's last cycle. The move
-  is computed from the caps of that cycle and lands one cycle later. A cap
-  write in the last cycle cancels the move. A cap write in the move cycle wins
+  is worked out from the caps of that cycle and lands two cycles later. A
+  cap write in the last cycle or the next cancels the move. A cap write in
+  the cycle in which the move lands wins
   for that cap, and the other cap still moves. A cap already below
   ``CAP_MIN`` or above ``CAP_MAX`` makes the move 0. A write to ``INTERVAL``
   restarts the interval.

@@ -343,8 +343,12 @@ At the interval end the counts are copied to ``STALL0`` and ``STALL1`` and
 cleared, and if exactly one thread reached ``STALL_THRESH``,
 ``min(CAP_STEP, cap[s] - CAP_MIN, CAP_MAX - cap[o])`` registers move from the
 stalled thread's cap to the other's. A move that would be 0 or less is not
-made. The move is registered and lands at the end of the cycle after the
-interval's last cycle. A cap written over AXI4-Lite in that cycle keeps the
+made. The move takes two register stages, because the room compares, the
+minimum and the cap adders in one cycle came to about 1 ns at the slow
+corner. The rooms are registered at the end of the interval's last cycle,
+the new caps at the end of the next, and the move lands at the end of the
+cycle after that. A cap written over AXI4-Lite in either of the first two
+cycles cancels the move. A cap written in the landing cycle keeps the
 written value, and the other cap still takes its part of the move. The caps
 feed the allocation loop from registers, so a new cap applies from the next
 cycle.

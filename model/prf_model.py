@@ -201,12 +201,12 @@ class Options:
     """The interface bounds the walk (W+6 busy cycles) and leaves the interval
     move's cycle open. The defaults follow the RTL: row i of a walk read at
     the end of k+1+i, registered, ANDed at the end of k+3+i, occupancy exact
-    two cycles after the last row, and the move landing one cycle after the
-    interval's last cycle."""
+    two cycles after the last row, and the move landing two cycles after the
+    interval's last cycle. A cap write before the move lands cancels it."""
     wb_depth: int = 4
     walk_and_delay: int = 3
     walk_recount: int = 2
-    cap_move_delay: int = 1
+    cap_move_delay: int = 2
     eco1: bool = False
     eco1_port_order: bool = False
     eco2: bool = False
@@ -765,6 +765,9 @@ class PrfModel:
         written_caps = set()
         if inputs.reg_write is not None:
             written_caps = self.apply_reg_write(*inputs.reg_write)
+        if written_caps:
+            for landing in [cycle for cycle in self.moves if cycle > x]:
+                del self.moves[landing]
         for thread, amount in self.moves.pop(x, None) or []:
             if thread not in written_caps:
                 self.cap[thread] += amount

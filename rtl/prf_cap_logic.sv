@@ -2,10 +2,10 @@
 // cycles the miss-stall counts of the interval are copied to STALL0 and
 // STALL1 and restart, and when exactly one thread reached STALL_THRESH, up to
 // CAP_STEP registers of cap move from that thread to the other within
-// CAP_MIN and CAP_MAX. The move is worked out from the caps of the
-// interval's last cycle and lands at the end of the next cycle. A register
-// write to a cap in either of these cycles wins: in the first it cancels the
-// move, in the second it takes the place of that cap's share.
+// CAP_MIN and CAP_MAX. The rooms are taken from the interval's last cycle,
+// the amount and new caps are worked out in the next cycle, and the move
+// lands at the end of the cycle after that. A register write to a cap in the
+// first two cycles cancels the move; in the third it takes that cap's place.
 module prf_cap_logic (
   input  logic                   clk,
   input  logic                   rst,
@@ -107,32 +107,61 @@ module prf_cap_logic (
     end
   end
 
-  // Cap move for either stalled thread
+  // Cap move, first stage: rooms of the stalled thread
   logic [1:0][8:0]        source_room;
   logic [1:0][8:0]        other_room;
-  logic [1:0][8:0]        amount;
-  logic [1:0][1:0][8:0]   moved_cap;
+  logic                   move_start;
+  logic                   move_armed;
+  logic                   move_source;
+  logic [8:0]             source_room_held;
+  logic [8:0]             other_room_held;
+  logic [8:0]             step_held;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      source_room[t] = (cap[t] > cap_min) ? cap[t] - cap_min : '0;
+      other_room[t] = (cap_max > cap[1-t]) ? cap_max - cap[1-t] : '0;
+    end
+    move_start = interval_end & (stalled[0] ^ stalled[1]) & ~write_hit[ADDR_CAP0] & ~write_hit[ADDR_CAP1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      move_armed <= 1'b0;
+    end else begin
+      move_armed <= move_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    move_source <= stalled[1];
+    source_room_held <= stalled[1] ? source_room[1] : source_room[0];
+    other_room_held <= stalled[1] ? other_room[1] : other_room[0];
+    step_held <= {1'b0, cap_step};
+  end
+
+  // Cap move, second stage: amount and new caps
+  logic [8:0]             amount;
+  logic [8:0]             source_cap;
+  logic [8:0]             other_cap;
   logic                   move;
   logic                   move_next;
   logic [1:0][8:0]        move_value;
   logic [1:0][8:0]        move_value_next;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      source_room[s] = (cap[s] > cap_min) ? cap[s] - cap_min : '0;
-      other_room[s] = (cap_max > cap[1-s]) ? cap_max - cap[1-s] : '0;
-      amount[s] = {1'b0, cap_step};
-      if (source_room[s] < amount[s]) begin
-        amount[s] = source_room[s];
-      end
-      if (other_room[s] < amount[s]) begin
-        amount[s] = other_room[s];
-      end
-      moved_cap[s][s] = cap[s] - amount[s];
-      moved_cap[s][1-s] = cap[1-s] + amount[s];
+    amount = step_held;
+    if (source_room_held < amount) begin
+      amount = source_room_held;
     end
-    move_next = interval_end & (stalled[0] ^ stalled[1]) & ~write_hit[ADDR_CAP0] & ~write_hit[ADDR_CAP1];
-    move_value_next = stalled[0] ? moved_cap[0] : moved_cap[1];
+    if (other_room_held < amount) begin
+      amount = other_room_held;
+    end
+    source_cap = move_source ? cap[1] : cap[0];
+    other_cap = move_source ? cap[0] : cap[1];
+    move_next = move_armed & ~write_hit[ADDR_CAP0] & ~write_hit[ADDR_CAP1];
+    move_value_next[move_source] = source_cap - amount;
+    move_value_next[~move_source] = other_cap + amount;
   end
 
   always_ff @(posedge clk) begin

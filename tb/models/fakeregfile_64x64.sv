@@ -1,7 +1,5 @@
 // Simulation model of the kit's 64 x 64 register-file macro, with the pins of its views
-module fakeregfile_64x64
-  import prf_sim_pkg::*;
-(
+module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
   input  logic [5:0]  raddr_in,
@@ -25,7 +23,7 @@ module fakeregfile_64x64
   // Masked write, with bit 0 inverted on the bench's injection row
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= ((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) ^ 64'(inject_armed && 32'(waddr_in) == inject_row);
+      mem[waddr_in] <= ((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) ^ 64'(prf_sim_pkg::inject_armed && 32'(waddr_in) == prf_sim_pkg::inject_row);
     end
   end
 
