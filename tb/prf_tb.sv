@@ -399,7 +399,9 @@ module prf_tb;
         value = merge_strobe(32'(state.interval), data, strobe, 32'hFFFF);
         if (value[15:0] != state.interval) begin
           next.interval = value[15:0];
-          next.phase_known = 1'b0;
+          // Counting is held while INTERVAL is 0, so a start from 0 has a
+          // known phase. Its lag is still open.
+          next.phase_known = (state.interval == 0);
           next.position = '0;
           next.count0 = '0;
           next.count1 = '0;
@@ -665,12 +667,23 @@ module prf_tb;
         reg_state_t written;
         written = apply_write(moved_state, wr_addr, wr_data, wr_strobe);
         written.write_done = 1'b1;
+        if (moved_state.interval == 0 && written.interval != 0) begin
+          written.lag = '0;
+        end
         if (cand_count >= MAX_CAND) begin
           fail("bench limit: too many register file candidates");
         end else begin
           cand_copy(i, cand_count);
           cand[cand_count] = written;
           cand_count++;
+          if (moved_state.interval == 0 && written.interval != 0) begin
+            for (int lag = 1; lag < count_4 && cand_count < MAX_CAND; lag++) begin
+              cand_copy(i, cand_count);
+              cand[cand_count] = written;
+              cand[cand_count].lag = 2'(lag);
+              cand_count++;
+            end
+          end
           // The write may also cancel the whole move when it hits a cap
           if (moved && (wr_addr == ADDR_CAP0 || wr_addr == ADDR_CAP1) && cand_count < MAX_CAND) begin
             written = apply_write(cand[i], wr_addr, wr_data, wr_strobe);
@@ -1164,6 +1177,10 @@ module prf_tb;
             rotation_known = 1'b1;
             rotation_base = k - rotation;
             $display("cycle %0d: allocation rotation 0 falls on cycles %0d mod 4 (ren_busy fell at %0d)", cyc, rotation_base % 4, busy_fall_cycle);
+            // The first port cycle with ren_busy low after reset has r = 1
+            if (rotation_at(busy_fall_cycle + 1) != 1) begin
+              fail($sformatf("allocation rotation %0d in port cycle %0d, the first after reset, expected 1", rotation_at(busy_fall_cycle + 1), busy_fall_cycle + 1));
+            end
           end
         end
       end
@@ -1570,6 +1587,13 @@ module prf_tb;
   int axi_ready_random;
   bit axi_write_over_core_reset;
   bit axi_read_over_core_reset;
+  // Accepted two or more cycles after the core pin fell. The clk domain is
+  // then in reset by the edge after acceptance, before the register file
+  // can perform the access.
+  bit axi_write_must_fail;
+  bit axi_read_must_fail;
+  int seen_write_failed;
+  int seen_read_failed;
   logic [31:0] last_read_data;
   logic [1:0] last_read_resp;
 
@@ -1614,6 +1638,7 @@ module prf_tb;
       b_waiting = 1'b1;
       axi_write_start = edge_cycle;
       axi_write_over_core_reset = core_chaos || !rst_n;
+      axi_write_must_fail = rst_n === 1'b0 && core_fall <= edge_cycle - 2;
       if (wr_open) begin
         // A write lost with an AXI reset keeps both outcomes
         for (int i = 0; i < cand_count; i++) begin
@@ -1638,7 +1663,12 @@ module prf_tb;
       if (!b_waiting) begin
         fail("AXI write response with no write outstanding");
       end else begin
-        if (axi_write_over_core_reset || core_chaos) begin
+        if (axi_write_must_fail) begin
+          seen_write_failed++;
+          if (axi_bresp !== RESP_SLVERR) begin
+            fail($sformatf("AXI write accepted at %0d, core pin low from %0d: answered %b, expected SLVERR", axi_write_start, core_fall, axi_bresp));
+          end
+        end else if (axi_write_over_core_reset || core_chaos) begin
           if (axi_bresp !== RESP_OKAY && axi_bresp !== RESP_SLVERR) begin
             fail($sformatf("AXI write response %b across a core reset", axi_bresp));
           end
@@ -1669,6 +1699,7 @@ module prf_tb;
       rd_from = edge_cycle;
       rd_until_set = 1'b0;
       rd_over_reset = core_chaos || !rst_n;
+      axi_read_must_fail = rst_n === 1'b0 && core_fall <= edge_cycle - 2;
       rd_union.delete();
       rd_union.push_back(reset_value(rd_addr));
       if (rd_over_reset) begin
@@ -1688,6 +1719,12 @@ module prf_tb;
         rd_data = axi_rdata;
         last_read_data = axi_rdata;
         last_read_resp = axi_rresp;
+        if (axi_read_must_fail) begin
+          seen_read_failed++;
+          if (axi_rresp !== RESP_SLVERR || axi_rdata !== 32'd0) begin
+            fail($sformatf("AXI read accepted at %0d, core pin low from %0d: answered %b data 0x%08h, expected SLVERR and 0", axi_read_start, core_fall, axi_rresp, axi_rdata));
+          end
+        end
         if (rd_over_reset || core_chaos) begin
           rd_over_reset = 1'b1;
           check_read_response();
@@ -2647,6 +2684,94 @@ module prf_tb;
     gen_ren = 1;
   endtask
 
+  // Releases of every register that either thread holds
+  task automatic release_all();
+    int owned [$];
+    for (int u = 0; u < count_2; u++) begin
+      for (int tag = 0; tag < count_256; tag++) begin
+        if (model.alloc[u][tag]) begin
+          owned.push_back(256 * u + tag);
+        end
+      end
+    end
+    while (owned.size() > 0) begin
+      drive_set_ren = 1'b1;
+      for (int i = 0; i < count_4 && owned.size() > 0; i++) begin
+        int entry;
+        entry = owned.pop_front();
+        drive.rel_valid[i] = 1'b1;
+        drive.rel_thread[i] = 1'(entry / 256);
+        drive.rel_tag[8 * i +: 8] = 8'(entry % 256);
+      end
+      tick();
+    end
+    tick();
+  endtask
+
+  // Every tag of the pool granted to thread t straight after a flush walk,
+  // with the other thread empty and nothing held back from t
+  task automatic pool_sweep(int t);
+    gen_ren = 0;
+    run_cycles(4);
+    while (busy_obs !== 2'b00 && !core_chaos) begin
+      tick();
+    end
+    set_cap(t, 256);
+    release_all();
+
+    // Clear a pending refusal, which would drop the create
+    if (model.pending[t]) begin
+      drive_set_ren = 1'b1;
+      drive.req_valid[0] = 1'b1;
+      drive.req_thread[0] = 1'(t);
+      drive.req_retry[0] = 1'b1;
+      tick();
+      tick();
+      release_all();
+    end
+    while (model.live[t] >= 63) begin
+      drive_set_ren = 1'b1;
+      drive.ckpt_free[t] = 1'b1;
+      tick();
+      tick();
+    end
+
+    // Empty checkpoint, then a flush to it
+    drive_set_ren = 1'b1;
+    drive.ckpt_valid = 1'b1;
+    drive.ckpt_thread = 1'(t);
+    drive.ckpt_slot = 3'd0;
+    drive.ckpt_id = model.started[t] ? model.youngest[t] + 1'b1 : 6'd0;
+    tick();
+    tick();
+    drive_set_ren = 1'b1;
+    drive.flush_valid[t] = 1'b1;
+    drive.flush_id[6 * t +: 6] = model.youngest[t];
+    tick();
+    tick();
+    while (busy_obs[t] !== 1'b0 && !core_chaos) begin
+      tick();
+    end
+
+    // Four requests a cycle until the pool runs out
+    for (int i = 0; i < 68; i++) begin
+      drive_set_ren = 1'b1;
+      for (int s = 0; s < count_4; s++) begin
+        drive.req_valid[s] = 1'b1;
+        drive.req_thread[s] = 1'(t);
+      end
+      drive.req_retry[0] = 1'b1;
+      tick();
+    end
+    tick();
+    if (popcount256(model.alloc[t]) != 256 && !core_chaos) begin
+      fail($sformatf("thread %0d holds %0d registers after asking for the whole pool", t, popcount256(model.alloc[t])));
+    end
+    release_all();
+    set_cap(t, 200);
+    gen_ren = 1;
+  endtask
+
   task automatic test_refusal();
     gen_ren = 1;
     gen_rd = 1;
@@ -2681,6 +2806,8 @@ module prf_tb;
     second_flush_case(0);
     run_cycles(30);
     second_flush_case(1);
+    pool_sweep(0);
+    pool_sweep(1);
     // One thread capped and stalled, the other keeps allocating
     set_cap(0, int'(popcount256(model.alloc[0])) > 2 ? popcount256(model.alloc[0]) - 2 : 1);
     gen_miss = 0;
@@ -2777,6 +2904,51 @@ module prf_tb;
       tick();
       run_cycles(6);
     end
+    // One bad register in each bank, read by every pair of ports, so that
+    // each port takes each bank port of each bank
+    begin
+      int bad_tag [4];
+      for (int b = 0; b < count_4; b++) begin
+        int tag;
+        tag = $urandom_range(63) * 4 + b;
+        while (core_credit[b] == 0 || !tag_writable(tag, cyc + 1)) begin
+          tick();
+        end
+        drive_set_wb = 1'b1;
+        add_writeback(b, tag);
+        inject_target = tag;
+        tick();
+        while (inject_target >= 0) begin
+          tick();
+        end
+        bad_tag[b] = tag;
+      end
+      run_cycles(4);
+      // Round-robin pairing: seven rounds of four disjoint pairs
+      for (int round = 0; round < 7; round++) begin
+        for (int shift = 0; shift < count_4; shift++) begin
+          int first [4];
+          int second [4];
+          first[0] = 7;
+          second[0] = round;
+          for (int j = 1; j < count_4; j++) begin
+            first[j] = (round + j) % 7;
+            second[j] = (round + 7 - j) % 7;
+          end
+          drive_set_rd = 1'b1;
+          for (int j = 0; j < count_4; j++) begin
+            int tag;
+            tag = bad_tag[(j + shift) % 4];
+            drive.rd_valid[first[j]] = 1'b1;
+            drive.rd_tag[8 * first[j] +: 8] = 8'(tag);
+            drive.rd_valid[second[j]] = 1'b1;
+            drive.rd_tag[8 * second[j] +: 8] = 8'(tag);
+          end
+          tick();
+        end
+      end
+      run_cycles(6);
+    end
     if (total_perr_seen == 0) begin
       fail("bench: no parity error was injected");
     end
@@ -2846,7 +3018,30 @@ module prf_tb;
     end
     read_all_registers();
     wait_axi_idle();
+    // One long interval: both counts pass 32768, and only thread 0 reaches
+    // the threshold, so registers move to thread 1. The length is odd
+    // because a count bit that flips every cycle cancels out over an even one.
     gen_ren = 0;
+    axi_write(ADDR_CAP0, 32'd128);
+    axi_write(ADDR_CAP1, 32'd128);
+    axi_write(ADDR_CAP_MIN, 32'd32);
+    axi_write(ADDR_CAP_MAX, 32'd224);
+    axi_write(ADDR_CAP_STEP, 32'd8);
+    axi_write(ADDR_STALL_THRESH, 32'd32900);
+    wait_axi_idle();
+    axi_write(ADDR_INTERVAL, 32'd33001);
+    for (int i = 0; i < 33100; i++) begin
+      drive.miss = {1'(i % 200 != 7), 1'(i % 1000 != 500)};
+      if (i % 8000 == 4000) begin
+        axi_read(ADDR_STALL0);
+        axi_read(ADDR_STALL1);
+      end
+      tick();
+    end
+    read_all_registers();
+    wait_axi_idle();
+    axi_write(ADDR_INTERVAL, 32'd0);
+    wait_axi_idle();
     run_cycles(10);
   endtask
 
@@ -2980,6 +3175,8 @@ module prf_tb;
     wait_core_ready();
     wait_axi_idle();
     read_all_registers();
+    // Leaves a nonzero word in the read path, which an errored read must not show
+    axi_read(ADDR_ID);
     wait_axi_idle();
     run_cycles(20);
   endtask
@@ -3000,10 +3197,16 @@ module prf_tb;
       run_cycles(40);
     end
     // Reset in every cycle of an AXI transfer
-    for (int offset = 0; offset < 12; offset++) begin
-      transfer_with_reset(offset % 2, offset / 2 + (offset % 2) * 3, which);
+    for (int offset = 0; offset < count_6; offset++) begin
+      transfer_with_reset(0, offset, which);
+    end
+    for (int offset = 0; offset < 9; offset++) begin
+      transfer_with_reset(1, offset, which);
     end
     run_cycles(40);
+    if (which == 0 && (seen_write_failed == 0 || seen_read_failed == 0)) begin
+      fail($sformatf("bench: %0d writes and %0d reads met the core reset between acceptance and performance", seen_write_failed, seen_read_failed));
+    end
     gen_ren = 0;
     gen_wb = 0;
     run_cycles(20);
@@ -3082,6 +3285,10 @@ module prf_tb;
     axi_writes_done = 0;
     axi_reads_done = 0;
     axi_ready_random = 0;
+    axi_write_must_fail = 1'b0;
+    axi_read_must_fail = 1'b0;
+    seen_write_failed = 0;
+    seen_read_failed = 0;
     wr_open = 1'b0;
     rd_open = 1'b0;
     rd_over_reset = 1'b0;
