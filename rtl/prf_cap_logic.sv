@@ -95,7 +95,7 @@ module prf_cap_logic (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || interval == '0) begin
+    if (rst || interval == '0 || write_hit[ADDR_INTERVAL]) begin
       interval_count <= '0;
       stall_count <= '0;
     end else if (interval_end) begin
@@ -160,8 +160,8 @@ module prf_cap_logic (
     source_cap = move_source ? cap[1] : cap[0];
     other_cap = move_source ? cap[0] : cap[1];
     move_next = move_armed & ~write_hit[ADDR_CAP0] & ~write_hit[ADDR_CAP1];
-    move_value_next[move_source] = source_cap - amount;
-    move_value_next[~move_source] = other_cap + amount;
+    move_value_next[0] = move_source ? other_cap + amount : source_cap - amount;
+    move_value_next[1] = move_source ? source_cap - amount : other_cap + amount;
   end
 
   always_ff @(posedge clk) begin
