@@ -13,8 +13,12 @@ Conventions
 
 Every input is sampled at a rising edge of its clock into a port register. The
 cycle in which a request sits in its port register is called its *port
-cycle*. Outputs come straight from registers. Port input registers are not
-reset, so a request driven in the first cycle after a reset ends is seen.
+cycle*. Outputs come straight from registers, except that the AXI4-Lite
+ready signals are also gated by the ``clk`` domain's reset register. Port
+input registers are not reset, so a request driven in the first cycle after
+a reset ends is seen. A write of ``INTERVAL`` restarts the interval whatever
+its value and strobes, an interval that ends in the write's cycle still
+moves, and a move already under way still lands.
 
 A register tag is 8 bits. Its bank is ``tag[1:0]`` and its row inside the bank
 is ``tag[7:2]``. Lane ``L`` holds bits ``64L`` to ``64L+63`` of every register.

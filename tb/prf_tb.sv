@@ -370,10 +370,8 @@ module prf_tb;
     return (old_value & ~mask) | (data & mask);
   endfunction
 
-  function automatic reg_state_t apply_write(reg_state_t state, logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
-    reg_state_t next;
+  function automatic reg_state_t apply_write(reg_state_t next, reg_state_t state, logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
     logic [31:0] value;
-    next = state;
     case (addr)
       ADDR_CAP0: begin
         value = merge_strobe(32'(state.cap0), data, strobe, 32'h1FF);
@@ -397,16 +395,7 @@ module prf_tb;
       end
       ADDR_INTERVAL: begin
         value = merge_strobe(32'(state.interval), data, strobe, 32'hFFFF);
-        if (value[15:0] != state.interval) begin
-          next.interval = value[15:0];
-          // Counting is held while INTERVAL is 0, so a start from 0 has a
-          // known phase. Its lag is still open.
-          next.phase_known = (state.interval == 0);
-          next.position = '0;
-          next.count0 = '0;
-          next.count1 = '0;
-          next.move_pending = 1'b0;
-        end
+        next.interval = value[15:0];
       end
       ADDR_STALL_THRESH: begin
         value = merge_strobe(32'(state.thresh), data, strobe, 32'hFFFF);
@@ -543,103 +532,89 @@ module prf_tb;
     end
   endfunction
 
-  // Phase of the interval: one candidate for every position and lag
-  task automatic cand_expand(int index);
-    reg_state_t base;
-    int interval;
-    base = cand[index];
-    interval = int'(base.interval);
-    if (cand_count + interval * 4 > MAX_CAND) begin
-      fail($sformatf("bench limit: interval %0d too long to follow its phase", interval));
-      cand[index].phase_known = 1'b1;
-      return;
+  function automatic logic [8:0] move_amount(reg_state_t state, bit from_one);
+    int source;
+    int other;
+    int amount;
+    source = from_one ? int'(state.cap1) : int'(state.cap0);
+    other = from_one ? int'(state.cap0) : int'(state.cap1);
+    amount = int'(state.cap_step);
+    if (source - int'(state.cap_min) < amount) begin
+      amount = source - int'(state.cap_min);
     end
-    for (int lag = 0; lag < count_4; lag++) begin
-      for (int position = 0; position < interval; position++) begin
-        int target;
-        if (lag == 0 && position == 0) begin
-          target = index;
-        end else begin
-          target = cand_count;
-          cand_copy(index, target);
-          cand_count++;
-        end
-        cand[target].phase_known = 1'b1;
-        cand[target].position = 16'(position);
-        cand[target].lag = 2'(lag);
-      end
+    if (int'(state.cap_max) - other < amount) begin
+      amount = int'(state.cap_max) - other;
     end
-  endtask
+    if (amount < 0) begin
+      amount = 0;
+    end
+    return 9'(amount);
+  endfunction
 
-  function automatic reg_state_t interval_step(reg_state_t state, logic [1:0] miss, output bit moved, output bit [8:0] amount, output bit from_one);
+  // One clk cycle of the register file, with the open AXI write performed
+  // in it or not. The move is sized from the caps of the interval's last
+  // cycle x, takes its new caps from those of x+1 and lands at the end of
+  // x+2. A cap write in x or x+1 cancels it, and one in x+2 wins for its cap.
+  function automatic reg_state_t regfile_next(reg_state_t state, logic [1:0] miss, bit write);
     reg_state_t next;
-    int count0;
-    int count1;
+    bit cap_hit;
+    bit restart;
+    bit interval_end;
+    int total0;
+    int total1;
     next = state;
-    moved = 1'b0;
-    amount = '0;
-    from_one = 1'b0;
-    if (state.interval != 0 && state.phase_known) begin
-      count0 = int'(state.count0) + int'(miss[0]);
-      count1 = int'(state.count1) + int'(miss[1]);
-      if (count0 > 65535) begin
-        count0 = 65535;
-      end
-      if (count1 > 65535) begin
-        count1 = 65535;
-      end
-      if (int'(state.position) >= int'(state.interval) - 1) begin
-        next.position = '0;
-        next.count0 = '0;
-        next.count1 = '0;
-        next.move_pending = 1'b1;
-        next.move_wait = state.lag;
-        next.move_count0 = 16'(count0);
-        next.move_count1 = 16'(count1);
+    cap_hit = write && (wr_addr == ADDR_CAP0 || wr_addr == ADDR_CAP1);
+    restart = write && wr_addr == ADDR_INTERVAL;
+
+    // Move landing
+    if (state.land_valid) begin
+      next.cap0 = state.land_cap0;
+      next.cap1 = state.land_cap1;
+    end
+
+    // New caps of an armed move
+    next.land_valid = state.arm_valid && !cap_hit;
+    if (state.arm_valid) begin
+      if (state.arm_source) begin
+        next.land_cap0 = state.cap0 + state.arm_amount;
+        next.land_cap1 = state.cap1 - state.arm_amount;
       end else begin
-        next.position = state.position + 1'b1;
-        next.count0 = 16'(count0);
-        next.count1 = 16'(count1);
+        next.land_cap0 = state.cap0 - state.arm_amount;
+        next.land_cap1 = state.cap1 + state.arm_amount;
       end
     end
-    if (next.move_pending) begin
-      if (next.move_wait == 0) begin
-        bit stalled0;
-        bit stalled1;
-        int cap_s;
-        int cap_o;
-        int step;
-        stalled0 = next.move_count0 >= next.thresh;
-        stalled1 = next.move_count1 >= next.thresh;
-        next.stall0 = next.move_count0;
-        next.stall1 = next.move_count1;
-        next.move_pending = 1'b0;
-        if (stalled0 != stalled1) begin
-          from_one = stalled1;
-          cap_s = stalled1 ? int'(next.cap1) : int'(next.cap0);
-          cap_o = stalled1 ? int'(next.cap0) : int'(next.cap1);
-          step = int'(next.cap_step);
-          if (cap_s - int'(next.cap_min) < step) begin
-            step = cap_s - int'(next.cap_min);
-          end
-          if (int'(next.cap_max) - cap_o < step) begin
-            step = int'(next.cap_max) - cap_o;
-          end
-          if (step > 0) begin
-            moved = 1'b1;
-            amount = 9'(step);
-            if (stalled1) begin
-              next.cap1 = 9'(cap_s - step);
-              next.cap0 = 9'(cap_o + step);
-            end else begin
-              next.cap0 = 9'(cap_s - step);
-              next.cap1 = 9'(cap_o + step);
-            end
-          end
-        end
-      end else begin
-        next.move_wait = next.move_wait - 1'b1;
-      end
+
+    // Interval end
+    total0 = int'(state.count0) + int'(miss[0]);
+    total1 = int'(state.count1) + int'(miss[1]);
+    interval_end = state.interval != 0 && int'(state.position) >= int'(state.interval) - 1;
+    next.arm_valid = 1'b0;
+    if (interval_end) begin
+      bit stalled0;
+      bit stalled1;
+      stalled0 = total0 >= int'(state.thresh);
+      stalled1 = total1 >= int'(state.thresh);
+      next.stall0 = 16'(total0);
+      next.stall1 = 16'(total1);
+      next.arm_valid = stalled0 != stalled1 && !cap_hit;
+      next.arm_source = stalled1;
+      next.arm_amount = move_amount(state, stalled1);
+    end
+
+    // Interval counts, restarted by a write of INTERVAL
+    if (state.interval == 0 || restart || interval_end) begin
+      next.position = '0;
+      next.count0 = '0;
+      next.count1 = '0;
+    end else begin
+      next.position = state.position + 1'b1;
+      next.count0 = 16'(total0);
+      next.count1 = 16'(total1);
+    end
+
+    if (write) begin
+      next = apply_write(next, state, wr_addr, wr_data, wr_strobe);
+      next.write_done = 1'b1;
     end
     return next;
   endfunction
@@ -650,60 +625,16 @@ module prf_tb;
     record_seen();
     count = cand_count;
     for (int i = 0; i < count; i++) begin
-      if (cand[i].interval != 0 && !cand[i].phase_known && (miss != 0 || cand[i].stall0 != 0 || cand[i].stall1 != 0)) begin
-        cand_expand(i);
-      end
-    end
-    count = cand_count;
-    for (int i = 0; i < count; i++) begin
-      reg_state_t moved_state;
-      bit moved;
-      bit [8:0] amount;
-      bit from_one;
-      bit split;
-      moved_state = interval_step(cand[i], miss, moved, amount, from_one);
-      split = wr_open && !cand[i].write_done && x >= wr_from;
-      if (split) begin
-        reg_state_t written;
-        written = apply_write(moved_state, wr_addr, wr_data, wr_strobe);
-        written.write_done = 1'b1;
-        if (moved_state.interval == 0 && written.interval != 0) begin
-          written.lag = '0;
-        end
+      if (wr_open && !cand[i].write_done && x >= wr_from) begin
         if (cand_count >= MAX_CAND) begin
           fail("bench limit: too many register file candidates");
         end else begin
           cand_copy(i, cand_count);
-          cand[cand_count] = written;
+          cand[cand_count] = regfile_next(cand[i], miss, 1'b1);
           cand_count++;
-          if (moved_state.interval == 0 && written.interval != 0) begin
-            for (int lag = 1; lag < count_4 && cand_count < MAX_CAND; lag++) begin
-              cand_copy(i, cand_count);
-              cand[cand_count] = written;
-              cand[cand_count].lag = 2'(lag);
-              cand_count++;
-            end
-          end
-          // The write may also cancel the whole move when it hits a cap
-          if (moved && (wr_addr == ADDR_CAP0 || wr_addr == ADDR_CAP1) && cand_count < MAX_CAND) begin
-            written = apply_write(cand[i], wr_addr, wr_data, wr_strobe);
-            written.write_done = 1'b1;
-            written.position = moved_state.position;
-            written.count0 = moved_state.count0;
-            written.count1 = moved_state.count1;
-            written.move_pending = moved_state.move_pending;
-            written.move_wait = moved_state.move_wait;
-            written.move_count0 = moved_state.move_count0;
-            written.move_count1 = moved_state.move_count1;
-            written.stall0 = moved_state.stall0;
-            written.stall1 = moved_state.stall1;
-            cand_copy(i, cand_count);
-            cand[cand_count] = written;
-            cand_count++;
-          end
         end
       end
-      cand[i] = moved_state;
+      cand[i] = regfile_next(cand[i], miss, 1'b0);
     end
     if (wr_open && wr_until_set && x >= wr_until) begin
       if (!wr_keep_both) begin
@@ -1612,9 +1543,11 @@ module prf_tb;
         fail("AXI reset: a ready or valid output is high");
       end
     end
-    if (core_chaos && cyc >= core_fall + 8 && (rst_n === 1'b0 || cyc <= core_rise + 2)) begin
+    // The clk domain is in reset from the third clk edge after the pin falls
+    // to the third after it rises.
+    if (core_chaos && cyc >= core_fall + 3 && (rst_n === 1'b0 || cyc <= core_rise + 2)) begin
       if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) begin
-        fail("core reset: an AXI ready is high");
+        fail($sformatf("core reset (pin fell at %0d): an AXI ready is high", core_fall));
       end
     end
     if (axi_rst_n !== 1'b1) begin
@@ -2351,6 +2284,24 @@ module prf_tb;
     end
   endtask
 
+  // Access queued that many cycles after the next reset pin falls
+  int pulse_access_at = -1;
+  bit pulse_access_read;
+  logic [11:0] pulse_access_addr;
+  logic [31:0] pulse_access_data;
+
+  task automatic pulse_tick(int i);
+    if (i == pulse_access_at) begin
+      if (pulse_access_read) begin
+        axi_read(pulse_access_addr);
+      end else begin
+        axi_write(pulse_access_addr, pulse_access_data);
+      end
+      pulse_access_at = -1;
+    end
+    tick();
+  endtask
+
   // Core reset at its minimum length, the pin driven mid-cycle
   task automatic core_reset_pulse(bit with_axi);
     core_reset_assert();
@@ -2359,7 +2310,7 @@ module prf_tb;
     end
     for (int i = 0; i < RST_MIN_CYCLES; i++) begin
       reset_reads();
-      tick();
+      pulse_tick(i);
     end
     core_reset_release();
     if (with_axi) begin
@@ -2370,7 +2321,7 @@ module prf_tb;
   task automatic axi_reset_pulse();
     axi_reset_assert();
     for (int i = 0; i < AXI_RST_MIN_CYCLES * 2; i++) begin
-      tick();
+      pulse_tick(i);
     end
     axi_reset_release();
   endtask
@@ -2402,6 +2353,15 @@ module prf_tb;
     end
     if (count >= limit) begin
       fail("AXI accesses did not finish");
+    end
+  endtask
+
+  // One read with nothing else in flight, compared with a value
+  task automatic expect_register(logic [11:0] addr, logic [31:0] value);
+    axi_read(addr);
+    wait_axi_idle();
+    if (last_read_data !== value) begin
+      fail($sformatf("AXI read of 0x%03h gave 0x%08h, expected 0x%08h", addr, last_read_data, value));
     end
   endtask
 
@@ -3018,6 +2978,45 @@ module prf_tb;
     end
     read_all_registers();
     wait_axi_idle();
+    // INTERVAL rewritten about 500 cycles into a 1000-cycle interval. The
+    // counts restart at the write, so thread 0's earlier misses are not
+    // counted and only thread 1 is stalled when the new interval ends.
+    gen_ren = 0;
+    axi_write(ADDR_CAP0, 32'd128);
+    axi_write(ADDR_CAP1, 32'd128);
+    axi_write(ADDR_CAP_MIN, 32'd32);
+    axi_write(ADDR_CAP_MAX, 32'd224);
+    axi_write(ADDR_CAP_STEP, 32'd8);
+    axi_write(ADDR_STALL_THRESH, 32'd80);
+    wait_axi_idle();
+    axi_write(ADDR_INTERVAL, 32'd1000);
+    wait_axi_idle();
+    for (int i = 0; i < 480; i++) begin
+      drive.miss = 2'b01;
+      tick();
+    end
+    run_cycles(20);
+    axi_write(ADDR_INTERVAL, 32'd600);
+    wait_axi_idle();
+    begin
+      int restart;
+      restart = cyc;
+      run_cycles(20);
+      for (int i = 0; i < 100; i++) begin
+        drive.miss = 2'b10;
+        tick();
+      end
+      while (cyc < restart + 640) begin
+        tick();
+      end
+    end
+    expect_register(ADDR_STALL0, 32'd0);
+    expect_register(ADDR_STALL1, 32'd100);
+    expect_register(ADDR_CAP0, 32'd136);
+    expect_register(ADDR_CAP1, 32'd120);
+    axi_write(ADDR_INTERVAL, 32'd0);
+    wait_axi_idle();
+
     // One long interval: both counts pass 32768, and only thread 0 reaches
     // the threshold, so registers move to thread 1. The length is odd
     // because a count bit that flips every cycle cancels out over an even one.
@@ -3152,16 +3151,24 @@ module prf_tb;
     logic [11:0] addr;
     addr = (offset % 2 == 0) ? ADDR_CAP_STEP : ADDR_STALL_THRESH;
     wait_axi_idle();
-    if (kind == 0) begin
-      axi_write(addr, 32'(offset + 3));
+    if (offset < 0) begin
+      // The pin falls first, and the transfer starts while the domain enters reset
+      pulse_access_at = -offset;
+      pulse_access_read = kind == 1;
+      pulse_access_addr = addr;
+      pulse_access_data = 32'(offset + 13);
     end else begin
-      axi_read(addr);
+      if (kind == 0) begin
+        axi_write(addr, 32'(offset + 3));
+      end else begin
+        axi_read(addr);
+      end
+      // Let the master start the transfer, then count cycles from there
+      while (!(aw_driving || ar_driving)) begin
+        tick();
+      end
+      run_cycles(offset);
     end
-    // Let the master start the transfer, then count cycles from there
-    while (!(aw_driving || ar_driving)) begin
-      tick();
-    end
-    run_cycles(offset);
     if (which == 0) begin
       core_reset_pulse(1'b0);
     end else if (which == 1) begin
@@ -3197,10 +3204,10 @@ module prf_tb;
       run_cycles(40);
     end
     // Reset in every cycle of an AXI transfer
-    for (int offset = 0; offset < count_6; offset++) begin
+    for (int offset = -4; offset < count_6; offset++) begin
       transfer_with_reset(0, offset, which);
     end
-    for (int offset = 0; offset < 9; offset++) begin
+    for (int offset = -4; offset < 9; offset++) begin
       transfer_with_reset(1, offset, which);
     end
     run_cycles(40);

@@ -37,7 +37,7 @@ package prf_tb_pkg;
     logic [1:0]        started;
   } alloc_state_t;
 
-  // Register file state on clk, one candidate of the interval phase
+  // Register file state on clk, one candidate of the AXI write's timing
   typedef struct packed {
     logic [8:0]  cap0;
     logic [8:0]  cap1;
@@ -49,15 +49,16 @@ package prf_tb_pkg;
     logic [15:0] stall0;
     logic [15:0] stall1;
     logic        perr;
-    logic        phase_known;
     logic [15:0] position;
     logic [15:0] count0;
     logic [15:0] count1;
-    logic [1:0]  lag;
-    logic        move_pending;
-    logic [1:0]  move_wait;
-    logic [15:0] move_count0;
-    logic [15:0] move_count1;
+    // Cap move: armed after the interval's last cycle, then landing
+    logic        arm_valid;
+    logic        arm_source;
+    logic [8:0]  arm_amount;
+    logic        land_valid;
+    logic [8:0]  land_cap0;
+    logic [8:0]  land_cap1;
     logic        write_done;
   } reg_state_t;
 
