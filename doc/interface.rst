@@ -16,9 +16,7 @@ cycle in which a request sits in its port register is called its *port
 cycle*. Outputs come straight from registers, except that the AXI4-Lite
 ready signals are also gated by the ``clk`` domain's reset register. Port
 input registers are not reset, so a request driven in the first cycle after
-a reset ends is seen. A write of ``INTERVAL`` restarts the interval whatever
-its value and strobes, an interval that ends in the write's cycle still
-moves, and a move already under way still lands.
+a reset ends is seen.
 
 A register tag is 8 bits. Its bank is ``tag[1:0]`` and its row inside the bank
 is ``tag[7:2]``. Lane ``L`` holds bits ``64L`` to ``64L+63`` of every register.
@@ -610,7 +608,9 @@ Further rules
   the cycle in which the move lands wins
   for that cap, and the other cap still moves. A cap already below
   ``CAP_MIN`` or above ``CAP_MAX`` makes the move 0. A write to ``INTERVAL``
-  restarts the interval.
+  restarts the interval whatever its value and strobes, an interval that
+  ends in the write's cycle still moves, and a move already under way still
+  lands.
 * A register is written at most once between its grant and its release, and
   a writeback to a tag follows the previous writeback to that tag by at
   least ``WB_DEPTH``\ +2 port cycles, so no tag has two writes in the
