@@ -13,8 +13,7 @@ Conventions
 
 Every input is sampled at a rising edge of its clock into a port register. The
 cycle in which a request sits in its port register is called its *port
-cycle*. Outputs come straight from registers, except that the AXI4-Lite
-ready signals are also gated by the ``clk`` domain's reset register. Port
+cycle*. Outputs come straight from registers. Port
 input registers are not reset, so a request driven in the first cycle after
 a reset ends is seen.
 
@@ -57,10 +56,16 @@ Clocks and resets
        ``L``. ``scan_out`` is 0 in the RTL, before scan insertion.
 
 Each reset passes through a two-flop synchronizer in its own domain on both
-edges, so a domain enters reset two or three of its clock cycles after the pin
-falls and leaves it two or three cycles after the pin rises. Between the pin's
-fall and the domain's entry into reset the ports still work normally. While a
-domain is in reset its interfaces refuse every transfer:
+edges. The ``axi_clk`` domain enters reset at the third ``axi_clk`` edge after
+``axi_rst_n`` falls and leaves it at the third edge after it rises. The
+``clk`` domain's logic enters reset at the fifth ``clk`` edge after ``rst_n``
+falls and leaves it at the fifth edge after it rises, two edges after the
+AXI4-Lite slave hears of the change (edges count from the first one that
+samples the pin's new level). The slave's ready signals are low in every
+cycle after the fifth edge until the domain has left reset, so no access is
+accepted while the register file is in reset. Between a pin's fall and its domain's entry into reset the
+ports still work normally. While a domain is in reset its interfaces refuse
+every transfer:
 
 * ``clk`` in reset: ``ren_busy`` is 3, no grant, refusal or checkpoint
   response is given, every valid read tag is replayed, no operand is valid,

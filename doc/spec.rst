@@ -377,10 +377,15 @@ Reset
 -----
 
 ``rst_n`` and ``axi_rst_n`` pass through ``prf_reset_sync`` in their own
-domains, giving ``rst`` on ``clk`` and ``axi_rst`` on ``axi_clk``. Both edges
-are synchronized, so a domain enters and leaves reset two or three of its own
-cycles after the pin moves, and no asynchronous edge reaches synchronous
-logic. The lanes take ``rst_n = ~rst`` from a register in the top, one cycle
+domains, giving ``rst_notice`` on ``clk`` and ``axi_rst`` on ``axi_clk``.
+Both edges are synchronized, so no asynchronous edge reaches synchronous
+logic. The ``clk`` logic takes ``rst``, which is ``rst_notice`` two register
+stages later, while the AXI4-Lite slave watches both. The slave samples on
+every other ``clk`` edge, so without those two stages it could offer ready on
+the edge before the register file entered reset and take the access in
+reset. The ``clk`` logic therefore enters and leaves reset five ``clk`` edges
+after the pin moves, and the AXI domain three ``axi_clk`` edges after. The
+lanes take ``rst_n = ~rst`` from a register in the top, one cycle
 later than the top.
 
 .. list-table::
@@ -407,15 +412,15 @@ later than the top.
        matter.
 
 The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``axi_clk``
-cycles (also 16 ``clk`` cycles) for ``axi_rst_n``. The synchronizer takes two
-or three cycles at each edge, so a domain is in reset for at least its pin
-length less one cycle. Within that time:
+cycles (also 16 ``clk`` cycles) for ``axi_rst_n``. Entry and release are
+delayed alike (five ``clk`` edges, three ``axi_clk`` edges), so a domain is in
+reset for at least its pin length less one cycle. Within that time:
 
 * every pipeline stage is cleared in one cycle by its synchronous reset, the
   lanes one cycle after the top,
-* the slave sees the ``clk`` domain's ``rst`` through a ``clk`` register read
-  on ``axi_clk`` within two ``axi_clk`` cycles, closes the access in flight
-  with SLVERR and holds ready low,
+* the slave sees ``rst_notice`` or ``rst`` through ``clk`` registers read on
+  ``axi_clk``, holds ready low from before the register file enters reset,
+  and closes the access in flight with SLVERR,
 * the ``clk`` side sees ``axi_rst`` within one ``axi_clk`` cycle and clears
   its acknowledge level, so both halves of the toggle handshake restart
   together,

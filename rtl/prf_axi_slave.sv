@@ -59,11 +59,9 @@ module prf_axi_slave (
   logic write_busy;
   logic write_done;
 
-  // Ready falls in the cycle the core domain enters reset, not one axi_clk
-  // cycle later, so no write is taken while the register file is in reset.
-  assign axi_awready = write_offer && !core_rst;
-  assign axi_wready = write_offer && !core_rst;
-  assign write_accept = axi_awready && axi_awvalid && axi_wvalid;
+  assign axi_awready = write_offer;
+  assign axi_wready = write_offer;
+  assign write_accept = write_offer && axi_awvalid && axi_wvalid;
   assign write_done = write_busy && write_ack == write_request;
 
   always_ff @(posedge axi_clk) begin
@@ -113,8 +111,8 @@ module prf_axi_slave (
   logic read_busy;
   logic read_done;
 
-  assign axi_arready = read_offer && !core_rst;
-  assign read_accept = axi_arready && axi_arvalid;
+  assign axi_arready = read_offer;
+  assign read_accept = read_offer && axi_arvalid;
   assign read_done = read_busy && read_ack == read_request;
 
   always_ff @(posedge axi_clk) begin

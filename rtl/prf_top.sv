@@ -84,7 +84,11 @@ module prf_top
   output logic [1:0]    axi_rresp
 );
 
-  // Resets
+  // Resets. The clk logic takes its reset two cycles after the AXI4-Lite
+  // slave hears of it, because the slave samples on every other clk edge and
+  // must stop offering ready before the register file enters reset.
+  logic rst_notice;
+  logic rst_delay;
   logic rst;
   logic axi_rst;
   logic lane_rst_n;
@@ -92,8 +96,13 @@ module prf_top
   prf_reset_sync u_reset_sync (
     .clk(clk),
     .reset_n_pin(rst_n),
-    .reset(rst)
+    .reset(rst_notice)
   );
+
+  always_ff @(posedge clk) begin
+    rst_delay <= rst_notice;
+    rst <= rst_delay;
+  end
 
   prf_reset_sync u_axi_reset_sync (
     .clk(axi_clk),
@@ -338,7 +347,7 @@ module prf_top
     .axi_clk(axi_clk),
     .axi_rst(axi_rst),
     .scan_en(scan_en),
-    .core_rst(rst),
+    .core_rst(rst_notice | rst),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
