@@ -214,7 +214,6 @@ module prf_tb;
   alloc_state_t model;
   logic [255:0] ckpt_mem [2][64];
   int rotation_base;
-  bit rotation_known;
   int rotation_offset_first;
   bit rotation_offset_seen;
   bit walk_active [2];
@@ -974,7 +973,6 @@ module prf_tb;
     occ_saved[0] = popcount256(model.alloc[0]);
     occ_saved[1] = popcount256(model.alloc[1]);
     model = '0;
-    rotation_known = 1'b0;
     walk_active[0] = 1'b0;
     walk_active[1] = 1'b0;
     for (int t = 0; t < count_256; t++) begin
@@ -1045,7 +1043,6 @@ module prf_tb;
     string text;
     string first_text;
     bit any_match;
-    int rotations;
     int pair_count;
     logic [8:0] pair_cap0 [16];
     logic [8:0] pair_cap1 [16];
@@ -1089,31 +1086,17 @@ module prf_tb;
     end
 
     any_match = 1'b0;
-    rotations = rotation_known ? 1 : 4;
-    for (int r = 0; r < rotations && !any_match; r++) begin
-      int rotation;
-      rotation = rotation_known ? rotation_at(k) : r;
-      for (int e = 0; e < pair_count; e++) begin
-        alloc_result_t trial;
-        trial = alloc_eval(model, in, busy, pair_cap0[e], pair_cap1[e], rotation, seen, ok, text);
-        if (r == 0 && e == 0) begin
-          first_result = trial;
-          first_text = text;
-        end
-        pair_ok[e] = ok;
-        if (ok && !any_match) begin
-          any_match = 1'b1;
-          result = trial;
-          if (!rotation_known && trial.grants > 0) begin
-            rotation_known = 1'b1;
-            rotation_base = k - rotation;
-            $display("cycle %0d: allocation rotation 0 falls on cycles %0d mod 4 (ren_busy fell at %0d)", cyc, rotation_base % 4, busy_fall_cycle);
-            // The first port cycle with ren_busy low after reset has r = 1
-            if (rotation_at(busy_fall_cycle + 1) != 1) begin
-              fail($sformatf("allocation rotation %0d in port cycle %0d, the first after reset, expected 1", rotation_at(busy_fall_cycle + 1), busy_fall_cycle + 1));
-            end
-          end
-        end
+    for (int e = 0; e < pair_count; e++) begin
+      alloc_result_t trial;
+      trial = alloc_eval(model, in, busy, pair_cap0[e], pair_cap1[e], rotation_at(k), seen, ok, text);
+      if (e == 0) begin
+        first_result = trial;
+        first_text = text;
+      end
+      pair_ok[e] = ok;
+      if (ok && !any_match) begin
+        any_match = 1'b1;
+        result = trial;
       end
     end
     if (!any_match) begin
@@ -1303,8 +1286,10 @@ module prf_tb;
     end
   endtask
 
-  task automatic check_operands(int c);
+  // With optional set, a read in flight may also give no operand
+  task automatic check_operands(int c, bit optional);
     int slot;
+    bit shown;
     logic [7:0] valid [4];
     logic [7:0] perr [4];
     logic [511:0] data [4];
@@ -1331,8 +1316,11 @@ module prf_tb;
     end
     exp_checked[slot] = 1'b1;
     for (int p = 0; p < count_8; p++) begin
+      shown = exp_valid[slot][p];
       for (int lane = 0; lane < count_4; lane++) begin
-        if (valid[lane][p] !== exp_valid[slot][p]) begin
+        if (optional && exp_valid[slot][p] && valid[lane][p] === 1'b0) begin
+          shown = 1'b0;
+        end else if (valid[lane][p] !== exp_valid[slot][p]) begin
           fail($sformatf("port %0d lane %0d: operand valid %b, expected %b", p, lane, valid[lane][p], exp_valid[slot][p]));
         end else if (exp_valid[slot][p]) begin
           if (perr[lane][p] !== exp_perr[slot][p]) begin
@@ -1344,13 +1332,13 @@ module prf_tb;
           end
         end
       end
-      if (exp_valid[slot][p] && exp_perr[slot][p]) begin
+      if (shown && exp_perr[slot][p]) begin
         total_perr_seen++;
         for (int i = 0; i < cand_count; i++) begin
           cand[i].perr = 1'b1;
         end
       end
-      if (window_on && exp_valid[slot][p]) begin
+      if (window_on && shown) begin
         window_reads++;
       end
     end
@@ -1400,8 +1388,16 @@ module prf_tb;
     end
   endtask
 
-  // Outputs while the core domain is in reset
-  task automatic check_core_in_reset();
+  // The clk domain's logic is in reset from the fifth clk edge after the pin
+  // falls to the fifth after it rises. Port cycles in that time are not
+  // served, and their outputs in the next cycle show it.
+  function automatic bit core_reset_cycle(int x);
+    return x >= core_fall + 5 && (rst_n === 1'b0 || x <= core_rise + 4);
+  endfunction
+
+  // Outputs of cycle c, the port cycle before it in reset. Reads in flight
+  // may give operands in the first two cycles of the reset.
+  task automatic check_core_in_reset(int c);
     if (ren_busy !== 2'b11) begin
       fail($sformatf("core reset: ren_busy %b, expected 11", ren_busy));
     end
@@ -1411,7 +1407,7 @@ module prf_tb;
     if (iss_replay !== port_hist[(cyc - 1) % HIST].rd_valid) begin
       fail($sformatf("core reset (pin fell at %0d, rose at %0d): iss_replay %b, expected every valid read %b", core_fall, core_rise, iss_replay, port_hist[(cyc - 1) % HIST].rd_valid));
     end
-    if (opd_l0_valid !== 8'b0 || opd_l1_valid !== 8'b0 || opd_l2_valid !== 8'b0 || opd_l3_valid !== 8'b0) begin
+    if (c >= core_fall + 7 && (opd_l0_valid !== 8'b0 || opd_l1_valid !== 8'b0 || opd_l2_valid !== 8'b0 || opd_l3_valid !== 8'b0)) begin
       fail("core reset: an operand is valid");
     end
     if (wb_credit !== 4'b0) begin
@@ -1424,41 +1420,28 @@ module prf_tb;
 
   task automatic model_cycle(int c);
     int k;
-    bit core_ok;
     k = c - 1;
-    core_ok = !core_chaos && core_exit_known && k >= core_exit;
 
     // Reset entry: everything in flight is lost
-    if (!rst_n && !core_chaos) begin
+    if (!core_chaos && core_reset_cycle(k)) begin
+      check_operands(c, 1'b1);
       core_chaos = 1'b1;
       core_exit_known = 1'b0;
       model_reset();
-      core_ok = 1'b0;
     end
     if (core_chaos) begin
-      if (c >= core_fall + 5 && (rst_n === 1'b0 || c <= core_rise + 2)) begin
-        check_core_in_reset();
+      if (core_reset_cycle(k)) begin
+        check_core_in_reset(c);
       end
-      if (rst_n && c > core_rise + 1) begin
-        // First port cycle out of reset: the first whose reads are not all replayed
-        port_in_t in;
-        in = port_hist[k % HIST];
-        if (in.rd_valid != 0 && iss_replay !== in.rd_valid) begin
-          core_chaos = 1'b0;
-          core_exit_known = 1'b1;
-          core_exit = k;
-          busy_fall_cycle = c + 12;
-          $display("cycle %0d: core domain out of reset from port cycle %0d", c, k);
-          model_reset();
-          core_ok = 1'b1;
-        end else if (c > core_rise + 6) begin
-          fail("core domain did not leave reset within 5 cycles of the pin");
-          core_chaos = 1'b0;
-          core_exit_known = 1'b1;
-          core_exit = k;
-          busy_fall_cycle = c + 12;
-          model_reset();
-        end
+      if (rst_n === 1'b1 && k >= core_rise + 5) begin
+        // First port cycle out of reset, with r = 0
+        core_chaos = 1'b0;
+        core_exit_known = 1'b1;
+        core_exit = k;
+        rotation_base = k;
+        busy_fall_cycle = c + 12;
+        $display("cycle %0d: core domain out of reset from port cycle %0d", c, k);
+        model_reset();
       end
       if (core_chaos) begin
         regfile_step(k, 2'b00);
@@ -1469,6 +1452,10 @@ module prf_tb;
     // Busy after reset
     if (c <= busy_fall_cycle && ren_busy === 2'b00) begin
       busy_fall_cycle = c - 1;
+      // The first served port cycle after reset has r = 1
+      if (rotation_at(c) != 1) begin
+        fail($sformatf("allocation rotation %0d in port cycle %0d, the first after reset, expected 1", rotation_at(c), c));
+      end
     end
     if (c == busy_fall_cycle + 1 && ren_busy !== 2'b00 && !walk_active[0] && !walk_active[1]) begin
       fail($sformatf("ren_busy %b still high 12 cycles after reset", ren_busy));
@@ -1518,9 +1505,8 @@ module prf_tb;
   int axi_ready_random;
   bit axi_write_over_core_reset;
   bit axi_read_over_core_reset;
-  // Accepted two or more cycles after the core pin fell. The clk domain is
-  // then in reset by the edge after acceptance, before the register file
-  // can perform the access.
+  // Accepted at an edge that starts a cycle of the clk domain's reset, so
+  // the register file cannot perform the access
   bit axi_write_must_fail;
   bit axi_read_must_fail;
   int seen_write_failed;
@@ -1543,13 +1529,6 @@ module prf_tb;
         fail("AXI reset: a ready or valid output is high");
       end
     end
-    // The clk domain is in reset from the third clk edge after the pin falls
-    // to the third after it rises.
-    if (core_chaos && cyc >= core_fall + 3 && (rst_n === 1'b0 || cyc <= core_rise + 2)) begin
-      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) begin
-        fail($sformatf("core reset (pin fell at %0d): an AXI ready is high", core_fall));
-      end
-    end
     if (axi_rst_n !== 1'b1) begin
       axi_hs_aw = 1'b0;
       axi_hs_w = 1'b0;
@@ -1570,8 +1549,8 @@ module prf_tb;
     if (axi_hs_aw && axi_hs_w) begin
       b_waiting = 1'b1;
       axi_write_start = edge_cycle;
-      axi_write_over_core_reset = core_chaos || !rst_n;
-      axi_write_must_fail = rst_n === 1'b0 && core_fall <= edge_cycle - 2;
+      axi_write_over_core_reset = core_chaos;
+      axi_write_must_fail = core_reset_cycle(edge_cycle);
       if (wr_open) begin
         // A write lost with an AXI reset keeps both outcomes
         for (int i = 0; i < cand_count; i++) begin
@@ -1631,8 +1610,8 @@ module prf_tb;
       rd_addr = axi_read_now.addr;
       rd_from = edge_cycle;
       rd_until_set = 1'b0;
-      rd_over_reset = core_chaos || !rst_n;
-      axi_read_must_fail = rst_n === 1'b0 && core_fall <= edge_cycle - 2;
+      rd_over_reset = core_chaos;
+      axi_read_must_fail = core_reset_cycle(edge_cycle);
       rd_union.delete();
       rd_union.push_back(reset_value(rd_addr));
       if (rd_over_reset) begin
@@ -2129,7 +2108,9 @@ module prf_tb;
 
   task automatic cycle_drive();
     int port_cycle;
+    int fall;
     port_cycle = cyc + 1;
+    fall = (rst_n === 1'b0 && core_pin_last === 1'b1) ? cyc : core_fall;
     if (junk_inputs) begin
       gen_junk();
     end else begin
@@ -2149,12 +2130,16 @@ module prf_tb;
       if (gen_miss == 1) begin
         drive.miss = 2'($urandom);
       end
-      if (!rst_n && cyc >= core_fall + 2) begin
+      // Rename stops once it can see ren_busy high, and the core holds no
+      // credit while the pin is low
+      if (!rst_n && port_cycle >= fall + 7) begin
         drive.req_valid = '0;
         drive.rel_valid = '0;
         drive.ckpt_valid = 1'b0;
         drive.ckpt_free = '0;
         drive.flush_valid = '0;
+      end
+      if (!rst_n) begin
         drive.wb_valid = '0;
       end
       check_drive();
@@ -2219,8 +2204,13 @@ module prf_tb;
       end
       model_cycle(cyc);
       if (!core_chaos && core_exit_known) begin
-        check_operands(cyc);
+        check_operands(cyc, core_reset_cycle(cyc));
         check_credits(cyc);
+      end
+
+      // Ready low after the fifth clk edge of a core reset, every clk cycle
+      if (core_reset_cycle(cyc) && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
+        fail($sformatf("core reset (pin fell at %0d): an AXI ready is high", core_fall));
       end
       // Commits scheduled last cycle land at the coming edge
       armed = 1'b0;
@@ -3283,7 +3273,6 @@ module prf_tb;
     axi_rise = 0;
     busy_fall_cycle = 0;
     rotation_base = 0;
-    rotation_known = 1'b0;
     aw_driving = 1'b0;
     w_driving = 1'b0;
     b_waiting = 1'b0;
