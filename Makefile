@@ -1,4 +1,4 @@
-# Navigatrix-PRF build: views, synthesis, floorplan, scan, placement, abstracts and checks.
+# Navigatrix-PRF build: views, synthesis, floorplan, scan, placement, clock tree, routing, GDS, hand-off views and checks.
 # Every output lands in build/. A stage runs again only when the content of its inputs changes.
 
 include tools/tools.mk
@@ -7,15 +7,28 @@ SHELL := /bin/bash
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_VIEWS := $(KIT_LIB_DIR)/fakeregfile_64x64.lib $(KIT_LIB_DIR)/fakeram7_64x256.lib
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/common/kit.tcl flow/common/setup.tcl flow/common/checks.tcl /opt/signoff/sdc.tcl
+LANE_MODULES := prf_pkg prf_lane prf_bank prf_regfile_ram prf_wb_pipe prf_write_buffer prf_crossbar prf_clock_gate
+LANE_RTL := $(patsubst %,rtl/%.sv,$(LANE_MODULES))
+FLOW_COMMON := flow/common/kit.tcl flow/common/setup.tcl flow/common/checks.tcl flow/common/figures.tcl /opt/signoff/sdc.tcl
 STAMP := python3 flow/stamp.py
-CORNERS := SS TT FF
+VIEW_CORNERS := SS TT FF
+
+# Repair sees setup and hold together from the clock tree on
+REPAIR_CORNERS := CORNERS="SS FF"
+
+# GDS merge: the kit's layer map, LEF and cell layouts
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_CELL_LEFS := $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_CELL_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MERGE_GDS := python3 flow/merge_gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt --cells $(KIT_CELL_GDS)
 
 # Runs a command with its log in build/, and shows the log's end if it fails
 logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 
-.PHONY: views synth-lane floorplan-lane scan-lane place-lane picture-lane abstract-lane \
+.PHONY: ci ci-bench ci-early-top views synth-lane floorplan-lane scan-lane place-lane picture-lane \
+        cts-lane route-lane final-lane gds-lane abstract-lane views-lane signoff-lane \
         synth-top floorplan-top scan-top place-top picture-top \
+        cts-top route-top final-top gds-top views-top signoff-top \
         check-floorplan-lane check-floorplan-top check-floorplan-fails check-flow-fails early-lane early-top \
         ci-flow eq-lane model signoff clean
 
@@ -28,9 +41,9 @@ views:
 
 synth-lane: views
 	mkdir -p build/lane/synth
-	$(STAMP) build/stamps/synth-lane $(RTL) tools/synth.tcl flow/common/kit.tcl flow/lane.cfg.tcl \
+	$(STAMP) build/stamps/synth-lane $(LANE_RTL) tools/synth.tcl flow/common/kit.tcl flow/lane.cfg.tcl \
 	  constraints/prf_lane.func.sdc build/views -- \
-	  '$(call logged,$(SYNTHESIS) lane build/lane/synth $(RTL),build/lane/synth.log)'
+	  '$(call logged,$(SYNTHESIS) lane build/lane/synth $(LANE_RTL),build/lane/synth.log)'
 
 floorplan-lane: synth-lane
 	$(STAMP) build/stamps/floorplan-lane build/lane/synth/prf_lane.v $(FLOW_COMMON) flow/common/floorplan.tcl \
@@ -52,10 +65,42 @@ picture-lane:
 	$(STAMP) build/stamps/picture-lane build/lane/place.def flow/common/picture.tcl flow/lane.cfg.tcl -- \
 	  '$(call logged,QT_QPA_PLATFORM=offscreen LEVEL=lane STAGE=place openroad -no_splash -exit flow/common/picture.tcl,build/lane/picture.log)'
 
-abstract-lane: place-lane
-	$(STAMP) build/stamps/abstract-lane build/lane/place.odb $(FLOW_COMMON) flow/common/abstract.tcl \
+cts-lane: place-lane
+	$(STAMP) build/stamps/cts-lane build/lane/place.odb $(FLOW_COMMON) flow/common/cts.tcl \
 	  flow/lane.cfg.tcl constraints/prf_lane.func.sdc build/views -- \
-	  '$(foreach corner,$(CORNERS),$(call logged,CORNER=$(corner) LEVEL=lane $(LAYOUT) flow/common/abstract.tcl,build/lane/abstract.$(corner).log) && ) true'
+	  '$(call logged,$(REPAIR_CORNERS) LEVEL=lane $(LAYOUT) flow/common/cts.tcl,build/lane/cts.log)'
+
+route-lane: cts-lane
+	$(STAMP) build/stamps/route-lane build/lane/cts.odb $(FLOW_COMMON) flow/common/route.tcl \
+	  flow/lane.cfg.tcl constraints/prf_lane.func.sdc build/views -- \
+	  '$(call logged,$(REPAIR_CORNERS) LEVEL=lane $(LAYOUT) flow/common/route.tcl,build/lane/route.log)'
+
+final-lane: route-lane
+	$(STAMP) build/stamps/final-lane build/lane/route.odb $(FLOW_COMMON) flow/common/final.tcl \
+	  flow/lane.cfg.tcl constraints/prf_lane.func.sdc build/views -- \
+	  '$(call logged,SPEF_CORNERS="$(VIEW_CORNERS)" $(REPAIR_CORNERS) LEVEL=lane $(LAYOUT) flow/common/final.tcl,build/lane/final.log)'
+	$(STAMP) build/stamps/picture-lane-final build/lane/final.def flow/common/picture.tcl flow/lane.cfg.tcl -- \
+	  '$(call logged,QT_QPA_PLATFORM=offscreen LEVEL=lane STAGE=final openroad -no_splash -exit flow/common/picture.tcl,build/lane/picture_final.log)'
+
+gds-lane: final-lane
+	$(STAMP) build/stamps/gds-lane build/lane/final.def flow/merge_gds.py -- \
+	  '$(call logged,$(MERGE_GDS) --def build/lane/final.def --top prf_lane \
+	    --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef \
+	    --allow-empty "fakeregfile_64x64" --out build/lane/final.gds,build/lane/gds.log)'
+
+# Views for the top, each corner's timing model in a session of its own
+abstract-lane: final-lane
+	$(STAMP) build/stamps/abstract-lane build/lane/final.odb $(foreach corner,$(VIEW_CORNERS),build/lane/final_$(corner).spef) \
+	  $(FLOW_COMMON) flow/common/abstract.tcl flow/lane.cfg.tcl constraints/prf_lane.func.sdc build/views -- \
+	  '$(foreach corner,$(VIEW_CORNERS),$(call logged,CORNER=$(corner) LEVEL=lane $(LAYOUT) flow/common/abstract.tcl,build/lane/abstract.$(corner).log) && ) true'
+
+# Hand-off: LEF, Liberty by corner, netlist, SPEF by corner and GDS
+views-lane: abstract-lane gds-lane
+	ls -l build/abstract/prf_lane.lef $(foreach corner,$(VIEW_CORNERS),build/abstract/prf_lane_$(corner).lib build/lane/final_$(corner).spef) \
+	  build/lane/final.v build/lane/final.gds
+
+signoff-lane: gds-lane
+	signoff run signoff/prf_lane.toml
 
 # Top level, with the lanes as hardened blocks
 
@@ -84,6 +129,38 @@ place-top: scan-top
 picture-top:
 	$(STAMP) build/stamps/picture-top build/top/place.def flow/common/picture.tcl flow/top.cfg.tcl build/abstract -- \
 	  '$(call logged,QT_QPA_PLATFORM=offscreen LEVEL=top STAGE=place openroad -no_splash -exit flow/common/picture.tcl,build/top/picture.log)'
+
+cts-top: place-top
+	$(STAMP) build/stamps/cts-top build/top/place.odb $(FLOW_COMMON) flow/common/cts.tcl \
+	  flow/top.cfg.tcl constraints/prf_top.func.sdc build/views build/abstract -- \
+	  '$(call logged,$(REPAIR_CORNERS) LEVEL=top $(LAYOUT) flow/common/cts.tcl,build/top/cts.log)'
+
+route-top: cts-top
+	$(STAMP) build/stamps/route-top build/top/cts.odb $(FLOW_COMMON) flow/common/route.tcl \
+	  flow/top.cfg.tcl constraints/prf_top.func.sdc build/views build/abstract -- \
+	  '$(call logged,$(REPAIR_CORNERS) LEVEL=top $(LAYOUT) flow/common/route.tcl,build/top/route.log)'
+
+final-top: route-top
+	$(STAMP) build/stamps/final-top build/top/route.odb $(FLOW_COMMON) flow/common/final.tcl \
+	  flow/top.cfg.tcl constraints/prf_top.func.sdc build/views build/abstract -- \
+	  '$(call logged,SPEF_CORNERS="$(VIEW_CORNERS)" $(REPAIR_CORNERS) LEVEL=top $(LAYOUT) flow/common/final.tcl,build/top/final.log)'
+	$(STAMP) build/stamps/picture-top-final build/top/final.def flow/common/picture.tcl flow/top.cfg.tcl build/abstract -- \
+	  '$(call logged,QT_QPA_PLATFORM=offscreen LEVEL=top STAGE=final openroad -no_splash -exit flow/common/picture.tcl,build/top/picture_final.log)'
+
+# The lanes go in as hardened blocks, with their own routed GDS
+gds-top: final-top gds-lane
+	$(STAMP) build/stamps/gds-top build/top/final.def build/lane/final.gds flow/merge_gds.py -- \
+	  '$(call logged,$(MERGE_GDS) --def build/top/final.def --top prf_top \
+	    --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) $(KIT_DIR)/lef/fakeram7_64x256.lef \
+	    build/abstract/prf_lane.lef --blocks build/lane/final.gds \
+	    --allow-empty "fakeram7_64x256|fakeregfile_64x64" --out build/top/final.gds,build/top/gds.log)'
+
+# Hand-off: netlist, SPEF by corner and GDS
+views-top: gds-top
+	ls -l $(foreach corner,$(VIEW_CORNERS),build/top/final_$(corner).spef) build/top/final.v build/top/final.gds
+
+signoff-top: gds-top
+	signoff run signoff/prf_top.toml
 
 # Checks
 
@@ -121,9 +198,73 @@ eq-lane: place-lane
 model:
 	sh model/run_models.sh
 
-signoff: abstract-lane place-top
-	signoff run signoff/prf_lane.toml
-	signoff run signoff/prf_top.toml
+# Continuous integration: bench and mutants at both levels, the lane through
+# global placement with its checks and equivalence, early sign-off of both levels
+ci: ci-bench ci-flow eq-lane ci-early-top
+
+ci-bench:
+	signoff run signoff/prf_lane.toml --only lock,design,bench --out build/signoff/ci-lane-bench
+	signoff run signoff/prf_top.toml --only lock,design,bench --out build/signoff/ci-top-bench
+
+ci-early-top: synth-top
+	signoff run signoff/prf_top.toml --early build/top/synth/prf_top.v --out build/signoff/ci-top-early
+
+signoff: signoff-lane signoff-top
 
 clean:
 	rm -rf build/views build/lane build/top build/abstract build/stamps
+
+# Project checks beside sign-off, on the latest stage of each level: scan
+# shift through every chain, the four-state reset run, flat timing across the
+# hierarchy and the targets that sign-off does not measure. Each group runs
+# even when one before it fails.
+
+OWN_DIR := build/own
+FLAT_TIMING := sta -no_splash -threads 4 -exit scripts/flat_timing.tcl
+FLAT_RUNS := func_SS shift_SS func_FF shift_FF
+
+.PHONY: own-checks own-checks-fail own-scan own-four-state own-flat own-targets
+
+own-checks:
+	$(MAKE) --no-print-directory -k own-scan own-four-state own-flat own-targets
+
+own-scan:
+	python3 scripts/scan_shift.py --level lane
+	python3 scripts/scan_shift.py --level top
+
+own-four-state:
+	python3 scripts/four_state.py
+	python3 scripts/four_state.py --netlist
+
+# One session for each mode and corner, with its log in build/own/flat
+own-flat:
+	mkdir -p $(OWN_DIR)/flat
+	failures=0; \
+	for run in $(FLAT_RUNS); do \
+	  log=$(OWN_DIR)/flat/$$run.log; \
+	  MODE=$${run%_*} CORNER=$${run#*_} $(FLAT_TIMING) > $$log 2>&1 || failures=$$((failures + 1)); \
+	  grep -h '^flat_timing' $$log || tail -n 20 $$log; \
+	done; \
+	test $$failures -eq 0
+
+# Reads the register clock arrivals of the flat run at SS
+own-targets:
+	python3 scripts/level_targets.py
+
+# Each check must reject its bad input, and for the stated reason
+own-checks-fail:
+	mkdir -p $(OWN_DIR)/cases
+	python3 tests/cases/cut_scan_link.py build/lane/place.v build/lane/scan/chains.txt $(OWN_DIR)/cases/lane_place_cut.v
+	! python3 scripts/scan_shift.py --level lane --stage place --netlist $(OWN_DIR)/cases/lane_place_cut.v \
+	  --out $(OWN_DIR)/cases/scan_cut > $(OWN_DIR)/cases/scan_cut.log 2>&1
+	grep '^chain  1 .*FAIL' $(OWN_DIR)/cases/scan_cut.log
+	! python3 scripts/four_state.py --drive tests/cases/four_state_unknown_input.txt \
+	  --out $(OWN_DIR)/cases/four_state > $(OWN_DIR)/cases/four_state.log 2>&1
+	grep 'FOUR STATE FAIL' $(OWN_DIR)/cases/four_state.log
+	! SDC=tests/cases/flat_period_cut.sdc MODE=func CORNER=SS OUT=$(OWN_DIR)/cases/flat \
+	  $(FLAT_TIMING) > $(OWN_DIR)/cases/flat_period_cut.log 2>&1
+	grep '^flat_timing .*FAIL, setup' $(OWN_DIR)/cases/flat_period_cut.log
+	! python3 scripts/level_targets.py --level top --stage final --def tests/cases/top_targets_faults.def \
+	  --clock tests/cases/clock_skew_faults.txt --out $(OWN_DIR)/cases/targets > $(OWN_DIR)/cases/targets.log 2>&1
+	grep 'MISS top: channel' $(OWN_DIR)/cases/targets.log
+	grep 'MISS clock clk' $(OWN_DIR)/cases/targets.log

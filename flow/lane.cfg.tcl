@@ -47,6 +47,29 @@ set scan_no_end_pattern {*stage1*}
 # Placement
 set place_density 0.62
 
+# Clock tree: buffers only, with the macros' clock pins hung on its leaves
+set macro_clock_pins {rclk wclk}
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 50
+set clock_cluster_size 24
+
+# Repair after the tree and on the routed wires, with both corners loaded
+set setup_margin 10
+set hold_margin 15
+set routed_setup_margin 5
+
+# Routing: capacity held back by layer for pin access, and the worst
+# setup slack at global route from which detailed routing goes ahead (ps).
+# Extraction after detailed routing has read 15 to 35 ps better than the
+# global route's estimate on both levels, so the floor sits below zero.
+set route_layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1}
+set route_setup_floor -30
+set route_repair_design 1
+
 # Layout picture
 set picture_hidden_layers {M1 M2 M3 M4}
 set picture_width 2400

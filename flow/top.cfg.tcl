@@ -49,12 +49,47 @@ set scan_chain_count [llength $scan_chain_clocks]
 set scan_chain_limit 1500
 set block_chain_count 4
 set hard_block_order $lane_order
-set scan_enable_fanout 24
+# The top's cells are sparse, so a cluster of 24 spans too much wire
+set scan_enable_fanout 12
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_no_end_pattern {*stage1*}
 
 # Placement
 set place_density 0.62
+
+# Clock tree: buffers only, with the checkpoint macros' clock pins hung on
+# its leaves; the lanes are sinks balanced by their own insertion delay
+set macro_clock_pins {clk}
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 50
+set clock_cluster_size 24
+
+# Repair after the tree and on the routed wires, with both corners loaded
+set setup_margin 10
+set hold_margin 12
+# Sign-off has read the top's paths into the lanes about 20 ps below the
+# flow's extraction, so the routed repair aims further
+set routed_setup_margin 25
+
+# Routing: capacity held back by layer for pin access, and the worst
+# setup slack at global route from which detailed routing goes ahead (ps).
+# The global route's estimate puts the top's registers 60 to 115 ps later
+# against the lanes' clock pins than extraction does, so paths into the
+# lanes read that much worse there, and the floor allows for it. Repair on
+# the extracted routes closes what is left.
+set route_layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set route_setup_floor -100
+
+# Electrical repair on the global routes buffers some 8,000 nets into and
+# over the lanes against their neighbours' coupling, which no limit asks
+# for, and costs 500 ps that setup repair then has to win back. Placement
+# and the tree's repair already meet the slew and load limits, so it is
+# left out here.
+set route_repair_design 0
 
 # Layout picture
 set picture_hidden_layers {M1 M2 M3 M4 M5 M6 M7}

@@ -1,7 +1,8 @@
-# Partition views for the level above: LEF once, and a timing model for CORNER
+# Partition views for the level above, from the routed database: LEF once,
+# and a timing model for CORNER with the extracted parasitics
 
 source flow/common/setup.tcl
-read_db [file join $build_dir place.odb]
+read_db [file join $build_dir final.odb]
 
 set abstract_dir [file join build abstract]
 file mkdir $abstract_dir
@@ -21,9 +22,12 @@ while {[gets $input line] >= 0} {
 close $input
 close $output
 
+# Propagated clocks, so that the model carries the tree's insertion delay
+# for the level above to balance against
+set ::clock_tree_built 1
 read_constraints $model_sdc
 source $kit_rc_file
-estimate_parasitics -placement
+read_spef [file join $build_dir final_$corner.spef]
 
 write_timing_model -library_name ${design}_$corner [file join $abstract_dir ${design}_$corner.lib]
 if {$corner eq "SS"} {

@@ -50,6 +50,7 @@ set kit_dont_use {
 }
 
 set kit_tap_cell TAPCELL_ASAP7_75t_L
+set kit_fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set kit_tie_high {TIEHIx1_ASAP7_75t_L H}
 set kit_tie_low {TIELOx1_ASAP7_75t_L L}
 set kit_port_buffer BUFx4_ASAP7_75t_L

@@ -34,57 +34,7 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > [file join $place
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $place_dir electrical.rpt]
 report_design_area > [file join $place_dir area.rpt]
 
-# Figures
-proc share {part whole} {
-  expr {$whole ? round(1000.0 * $part / $whole) / 10.0 : 0.0}
-}
-set block [ord::get_db_block]
-set core_area [expr {[ord::dbu_to_microns [[$block getCoreArea] dx]] * [ord::dbu_to_microns [[$block getCoreArea] dy]]}]
-set cells 0
-set slvt 0
-set cell_area 0.0
-set macro_area 0.0
-set physical_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE CORE_SPACER}} {
-    set physical_area [expr {$physical_area + $area}]
-  } elseif {[string match TAPCELL* [$master getName]]} {
-    set physical_area [expr {$physical_area + $area}]
-  } else {
-    incr cells
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match *_SL [$master getName]]} {
-      incr slvt
-    }
-  }
-}
-set figures [dict create \
-  stage place \
-  setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
-  setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
-  hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
-  cells $cells \
-  slvt_cells $slvt \
-  slvt_pct [share $slvt $cells] \
-  cell_area_um2 [format %.1f $cell_area] \
-  macro_area_um2 [format %.1f $macro_area] \
-  core_area_um2 [format %.1f $core_area] \
-  utilization_pct [share [expr {$cell_area + $macro_area + $physical_area}] $core_area]]
-
-set handle [open [file join $place_dir figures.json] w]
-puts $handle "\{"
-set lines {}
-dict for {key value} $figures {
-  lappend lines [format {  "%s": %s} $key [expr {[string is double -strict $value] ? $value : "\"$value\""}]]
-}
-puts $handle [join $lines ",\n"]
-puts $handle "\}"
-close $handle
-puts "placed: [join [lmap {key value} $figures {string cat $key=$value}] {, }]"
+write_figures place [file join $place_dir figures.json]
 
 # Congestion by a trial global route, which is not kept
 global_route -allow_congestion -verbose

@@ -223,8 +223,19 @@ foreach inst [find_blocks] {
 }
 
 # Scan enable tree
-# Functional mode holds scan_en by case analysis, so timing repair leaves its
-# net alone; clusters of nearby loads each get a buffer, level by level.
+# Functional mode holds scan_en by case analysis, so timing repair sees no
+# edge on it and would take the tree apart without minding its slew; the
+# buffers and their nets are kept from repair.
+# Where a load stands: a block's pin can lie far from the block's origin
+proc load_place {iterm} {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return [$inst getLocation]
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc build_buffer_tree {net fanout master} {
   set block [ord::get_db_block]
   set loads {}
@@ -233,41 +244,53 @@ proc build_buffer_tree {net fanout master} {
       lappend loads $iterm
     }
   }
+
+  # Loads are taken column by column, 10 um wide at the leaves and twice as
+  # wide at each level above, so no cluster reaches across the die
   set level 0
+  set column [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set kept {}
   while {1} {
-    set located {}
+    set columns {}
     foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend located [list [expr {$x / 10000}] $y $iterm]
+      lassign [load_place $iterm] x y
+      dict lappend columns [expr {$x / $column}] [list $y $iterm]
     }
-    set located [lsort -integer -index 1 [lsort -integer -index 0 $located]]
     set drivers {}
     set group 0
-    for {set first 0} {$first < [llength $located]} {incr first $fanout} {
-      set chunk [lrange $located $first [expr {$first + $fanout - 1}]]
-      set name "[$net getName]_tree_${level}_$group"
-      set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
-      set sum_x 0
-      set sum_y 0
-      foreach entry $chunk {
-        set iterm [lindex $entry 2]
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        $iterm disconnect
-        $iterm connect $branch
+    foreach index [lsort -integer [dict keys $columns]] {
+      set located [lsort -integer -index 0 [dict get $columns $index]]
+      for {set first 0} {$first < [llength $located]} {incr first $fanout} {
+        set chunk [lrange $located $first [expr {$first + $fanout - 1}]]
+        set name "[$net getName]_tree_${level}_$group"
+        set buffer [odb::dbInst_create $block $master $name]
+        set branch [odb::dbNet_create $block "${name}_net"]
+        set sum_x 0
+        set sum_y 0
+        foreach entry $chunk {
+          set iterm [lindex $entry 1]
+          lassign [load_place $iterm] x y
+          incr sum_x $x
+          incr sum_y $y
+          $iterm disconnect
+          $iterm connect $branch
+        }
+        [$buffer findITerm Y] connect $branch
+        [$buffer findITerm A] connect $net
+        $buffer setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+        $buffer setPlacementStatus PLACED
+        lappend kept $buffer $branch
+        lappend drivers [$buffer findITerm A]
+        incr group
       }
-      [$buffer findITerm Y] connect $branch
-      [$buffer findITerm A] connect $net
-      $buffer setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
-      $buffer setPlacementStatus PLACED
-      lappend drivers [$buffer findITerm A]
-      incr group
     }
     set loads $drivers
+    set column [expr {2 * $column}]
     incr level
     if {[llength $loads] == 1} break
+  }
+  foreach object $kept {
+    $object setDoNotTouch 1
   }
   puts "[$net getName]: buffer tree of $level levels"
 }

@@ -4,22 +4,34 @@ set level $::env(LEVEL)
 source flow/common/kit.tcl
 source flow/$level.cfg.tcl
 source flow/common/checks.tcl
+source flow/common/figures.tcl
 set build_dir [file join build $level]
 file mkdir $build_dir
 
 set_thread_count 8
 suppress_message PPL 70
 
-# Timing views at one corner, the slow one unless CORNER names another
+# Timing views at one corner, the slow one unless CORNER names another.
+# CORNERS loads several side by side, for repair that sees setup and hold at
+# once; the first of them then stands in as corner.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach lib [kit_cell_libs $corner] {
-  read_liberty $lib
+set timing_corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+  set timing_corners $::env(CORNERS)
+  set corner [lindex $timing_corners 0]
+  define_corners {*}$timing_corners
 }
-foreach macro $macro_masters {
-  read_liberty [kit_macro_lib $macro]
-}
-foreach block $hard_blocks {
-  read_liberty [file join build abstract ${block}_$corner.lib]
+foreach view_corner $timing_corners {
+  set scene [expr {[llength $timing_corners] > 1 ? [list -corner $view_corner] : {}}]
+  foreach lib [kit_cell_libs $view_corner] {
+    read_liberty {*}$scene $lib
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$scene [kit_macro_lib $macro]
+  }
+  foreach block $hard_blocks {
+    read_liberty {*}$scene [file join build abstract ${block}_$view_corner.lib]
+  }
 }
 
 # Physical views, for a stage that starts from a netlist

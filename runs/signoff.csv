@@ -1,0 +1,17 @@
+name,figure,value
+prf_lane,bench_alloc_rate,4
+prf_lane,bench_cycles,1200
+prf_lane,bench_read_rate,8
+prf_lane,bench_write_rate,4
+prf_lane,cell_area_um2,4146.07
+prf_lane,core_area_um2,11917.4
+prf_lane,die_area_um2,12422.8
+prf_lane,excepted_endpoints,0
+prf_lane,exceptions,2
+prf_lane,hold_slack_ns,0.016987
+prf_lane,period_ns,1.11111
+prf_lane,power_mw,27.4433
+prf_lane,setup_slack_ns,0.053388
+prf_lane,synth_cells,21454
+prf_lane,timed_endpoints,17818
+prf_lane,wire_length_um,316433
