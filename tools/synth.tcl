@@ -16,8 +16,9 @@ foreach lib [kit_cell_libs SS] {
 foreach macro $macro_masters {
   read_liberty [kit_macro_lib $macro]
 }
+set abstract_dir [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "build/abstract"}]
 foreach block $hard_blocks {
-  read_liberty [file join build abstract ${block}_SS.lib]
+  read_liberty [file join $abstract_dir ${block}_SS.lib]
 }
 set_dont_use $kit_dont_use
 
