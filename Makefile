@@ -25,7 +25,7 @@ MERGE_GDS := python3 flow/merge_gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt --cel
 # Runs a command with its log in build/, and shows the log's end if it fails
 logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 
-.PHONY: ci ci-bench ci-early-top views synth-lane floorplan-lane scan-lane place-lane picture-lane \
+.PHONY: ci ci-bench ci-abstract-lane ci-synth-top ci-early-top bench views synth-lane floorplan-lane scan-lane place-lane picture-lane \
         cts-lane route-lane final-lane gds-lane abstract-lane views-lane signoff-lane \
         synth-top floorplan-top scan-top place-top picture-top \
         cts-top route-top final-top gds-top views-top signoff-top \
@@ -203,11 +203,30 @@ model:
 ci: ci-bench ci-flow eq-lane ci-early-top
 
 ci-bench:
-	signoff run signoff/prf_lane.toml --only lock,design,bench --out build/signoff/ci-lane-bench
-	signoff run signoff/prf_top.toml --only lock,design,bench --out build/signoff/ci-top-bench
+	signoff run signoff/prf_lane.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci-lane-bench
+	signoff run signoff/prf_top.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci-top-bench
 
-ci-early-top: synth-top
-	signoff run signoff/prf_top.toml --early build/top/synth/prf_top.v --out build/signoff/ci-top-early
+bench:
+	$(BENCH)
+
+# The top in CI: synthesized on views of the placed lane, since CI does not
+# route the lane
+CI_ABSTRACT := build/ci/abstract
+
+ci-abstract-lane: place-lane
+	mkdir -p build/ci
+	$(STAMP) build/stamps/ci-abstract-lane build/lane/place.odb $(FLOW_COMMON) flow/common/abstract_placed.tcl \
+	  flow/lane.cfg.tcl constraints/prf_lane.func.sdc build/views -- \
+	  '$(foreach corner,$(VIEW_CORNERS),$(call logged,ABSTRACT_DIR=$(CI_ABSTRACT) CORNER=$(corner) LEVEL=lane $(LAYOUT) flow/common/abstract_placed.tcl,build/ci/abstract.$(corner).log) && ) true'
+
+ci-synth-top: views ci-abstract-lane
+	mkdir -p build/ci/top/synth
+	$(STAMP) build/stamps/ci-synth-top $(RTL) tools/synth.tcl flow/common/kit.tcl flow/top.cfg.tcl \
+	  constraints/prf_top.func.sdc build/views $(CI_ABSTRACT) -- \
+	  '$(call logged,ABSTRACT_DIR=$(CI_ABSTRACT) $(SYNTHESIS) top build/ci/top/synth $(RTL),build/ci/synth-top.log)'
+
+ci-early-top: ci-synth-top
+	signoff run signoff/prf_top.toml -D abstract=$(CI_ABSTRACT) --early build/ci/top/synth/prf_top.v --out build/signoff/ci-top-early
 
 signoff: signoff-lane signoff-top
 

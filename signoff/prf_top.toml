@@ -3,6 +3,9 @@ design = "designs/prf_top.json"
 patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
+[vars]
+abstract = "build/abstract"
+
 [files]
 synth = "build/top/synth/prf_top.v"
 def = "build/top/final.def"
@@ -20,9 +23,9 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "prf_lane"
-lef = "build/abstract/prf_lane.lef"
+lef = "$abstract/prf_lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/abstract/prf_lane_SS.lib", typical = "build/abstract/prf_lane_TT.lib", fast = "build/abstract/prf_lane_FF.lib" }
+lib = { slow = "$abstract/prf_lane_SS.lib", typical = "$abstract/prf_lane_TT.lib", fast = "$abstract/prf_lane_FF.lib" }
 
 [[mode]]
 name = "func"
