@@ -4,6 +4,8 @@
 include tools/tools.mk
 
 SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_VIEWS := $(KIT_LIB_DIR)/fakeregfile_64x64.lib $(KIT_LIB_DIR)/fakeram7_64x256.lib
 RTL := $(sort $(wildcard rtl/*.sv))
