@@ -5,8 +5,9 @@ The plan was read by engineers who had no part in it, with only the
 statement of work and the plan in hand. They worked concrete cases through it
 and recomputed its budgets. DR-01 to DR-12 are their findings. SR-01 to SR-06
 came from a second reading of the fixed plan. Bench runs are named by their
-``+test=`` argument. "Planned" marks a check that has not run yet, and the
-reference model's self-test is the only one that has.
+``+test=`` argument. Every bench run, the Murphi models and the reference
+model's self-test have run and pass on the frozen RTL. "Planned" marks what
+has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +26,9 @@ reference model's self-test is the only one that has.
      - function
      - Refusal is sticky per thread until the refused request is resent with
        ``ren_req_retry``. Later requests and creates of the thread are dropped.
-     - reference model self-test (run); ``+test=refusal`` and ``make model``
-       (planned)
+     - ``+test=refusal``; ``make model`` (the variant without sticky refusal
+       fails with a younger grant ahead of an older request); reference model
+       self-test
    * - DR-02
      - A create had no place in the rename group. Behind a refused slot its
        row misses an older register, and taken after all grants it holds a
@@ -34,15 +36,17 @@ reference model's self-test is the only one that has.
      - function
      - The create names the slot that it follows. Its row holds the grants of
        the earlier slots only.
-     - reference model self-test (run); ``+test=refusal``, ``make model`` with
-       a create in every slot (planned)
+     - ``+test=refusal`` with a create in every slot position; ``make model``
+       (the variant that takes the row before the cycle's grants fails);
+       reference model self-test
    * - DR-03
      - With refusal in order across threads, a capped and miss-stalled thread
        0 ahead of thread 1 in a group refuses thread 1 for the whole miss.
      - function
      - Refusal is per thread. A refused slot takes no bank and does not hold
        up the other thread.
-     - reference model self-test (run); ``+test=caps`` (planned)
+     - ``+test=refusal`` (one thread capped and miss-stalled while the other
+       allocates); reference model self-test
    * - DR-04
      - The cap compare used only the registered occupancy. Thread 0 at 127 of
        128 sent four requests and ended at 131, and a cap lowered below the
@@ -50,8 +54,8 @@ reference model's self-test is the only one that has.
      - function
      - Grant only while occupancy plus earlier grants of the thread in the
        cycle is below the cap.
-     - reference model invariant (run); ``+test=caps`` with the bench's
-       occupancy assertion (planned)
+     - ``+test=refusal`` and ``+test=caps`` (cap edge, and a cap lowered below
+       the occupancy); reference model invariant
    * - DR-05
      - A writeback with ``m = n+1`` commits at the read's address edge and
        writes the parity flops there. The check compared old data with new
@@ -59,15 +63,17 @@ reference model's self-test is the only one that has.
      - function
      - Parity is registered at the address edge and checked only when the
        merge takes the memory word.
-     - reference model self-test (run); ``+test=parity`` with reads at
-       ``m = n+1`` and drains at the read edge (planned)
+     - ``+test=parity`` with reads at ``m = n+1`` and drains at the read
+       edge, ``opd_perr`` required low; ``make model`` (reload at the draining
+       edge fails); reference model self-test
    * - DR-06
      - A read of a register never written checked arbitrary data against reset
        parity, raising ``opd_perr`` and leaving it unknown in a four-state run.
      - function
      - A 256-bit written-since-reset vector in the top enables the check.
-     - reference model self-test (run); ``+test=parity``, four-state
-       simulation after reset (planned)
+     - ``+test=parity`` (reads of never-written registers); four-state
+       simulation of the RTL and the synthesized netlist after reset
+       (``make own-four-state``)
    * - DR-07
      - With ``rst_n`` alone low the AXI slave took a write and answered OKAY
        while the register file dropped it. In the first cycle after release a
@@ -75,8 +81,10 @@ reference model's self-test is the only one that has.
      - function
      - Each interface refuses while its logic is in reset. Port input
        registers are not reset.
-     - ``+test=reset_core``, ``reset_axi``, ``reset_both``, ``axi``
-       (planned)
+     - ``+test=reset_core``, ``reset_axi``, ``reset_both``, ``axi``. These
+       runs also found that the AXI slave could take an access two cycles into
+       the core reset; the slave now hears of the reset two cycles before the
+       register file enters it.
    * - DR-08
      - A registered per-bus ready could not sustain four writes a cycle (2 to
        3.5 at depths 4 to 6), and a write held back after its consumer was
@@ -84,35 +92,42 @@ reference model's self-test is the only one that has.
      - function, throughput
      - Per-bank credits, ``WB_DEPTH``\ +1 each, one returned a bank a cycle.
        The visibility rule counts from the port register.
-     - reference model self-test (run: rate 4.00, no overflow, and
-       ``--extra-credit`` overflows); ``+test=workload``, ``random``,
-       ``make model`` (planned)
+     - ``+test=workload`` (``FIGURE write_rate`` 4.0); ``+test=random`` with
+       a burst of ``WB_DEPTH``\ +1 writebacks to one bank; ``make model`` (one
+       credit too many overflows); reference model self-test
    * - DR-09
      - The north ports met lane pins directly with no room for about 3,650
        port buffers, and the top crosses a lane only on M7.
      - sign-off
      - Lanes 5 um below the north edge, top about 725 x 126 um, buffers in
        that strip in line with the lane pins.
-     - CI floorplan check, top sign-off electrical (planned)
+     - CI floorplan check; top sign-off electrical, whose port-buffer item
+       caught a repair pass that had removed the buffer on ``rst_n``
    * - DR-10
      - The kit's macro views carry clock energy of their own, so IR and power
        would run at about four times the specified macro power.
      - margin
      - The flow makes run-time views without internal power.
-     - lane and top power and IR sign-off runs (planned)
+     - lane and top power and IR sign-off runs. The run-time views drop the
+       internal power but keep the kit's leakage (128.9 uW for each
+       ``fakeregfile_64x64``), so each register-file macro counts 1.68 mW in
+       the lane's run against the specified 1.5 mW, an overestimate that is
+       still listed.
    * - DR-11
      - Goals at 99% of the rates let a design that loses one allocation cycle
        in a hundred pass, and the periods were rounded below 900 and 450 MHz.
      - margin
      - Goals at 8.0, 4.0 and 4.0, periods 1.111111 and 2.222222 ns.
-     - ``+test=workload`` figures (planned)
+     - ``+test=workload`` figures 8.0, 4.0 and 4.0 over a 1,200-cycle window;
+       sign-off goals
    * - DR-12
      - The cell ceilings are twice the estimates, so the size check no longer
        bounds the outline.
      - none
      - Not changed. Synthesis settings alone move the count by half. The
        outline is bounded by a die-area goal locked at RTL freeze.
-     - die-area goal from RTL freeze (planned)
+     - areas at RTL freeze in the README; the die-area goal is for the
+       limits file (planned)
    * - SR-01
      - A second flush to an older checkpoint leaks a register that the first
        flush freed through a younger row and the new path was granted again,
@@ -120,8 +135,10 @@ reference model's self-test is the only one that has.
      - function
      - The walk reads row ``c`` last and holds ``row_c & ~restored`` back from
        the thread until its next create.
-     - reference model self-test (run, and ``--wrong-walk-order`` reports the
-       leak); ``+test=random``, ``make model`` (planned)
+     - ``make model`` (row ``c`` first without the final hold-back leaks);
+       reference model self-test (``--wrong-walk-order`` leaks); the bench's
+       flushes in ``+test=refusal`` and ``random`` and its pool sweep, which
+       grants all 256 tags to each thread
    * - SR-02
      - Credits cannot sustain four writes a cycle if the core cannot stall a
        result whose bank has no credit.
@@ -130,8 +147,8 @@ reference model's self-test is the only one that has.
        cycle in buffer order, so the core can reserve buffer space at issue
        for the result's arrival cycle. The reservation is an open item to
        agree with the core.
-     - ``+test=workload``, which holds results until a credit returns
-       (planned)
+     - Open. ``+test=workload`` holds results until a credit returns, so its
+       4.0 does not show the reservation.
    * - SR-03
      - An asynchronous reset assertion reached synchronous logic at any point
        of the clock period.
@@ -139,14 +156,15 @@ reference model's self-test is the only one that has.
      - Both edges pass through the two-flop synchronizer. Its latency is
        counted in the minimum lengths.
      - ``+test=reset_core``, ``reset_axi``, ``reset_both`` at the minimum
-       length from a random start state; clock-domain check in sign-off
-       (planned)
+       length from a random start state; sign-off's crossing check (reset
+       scheme on both pins)
    * - SR-04
      - Writebacks sent around the reset release were lost with their credits.
      - function
      - The core starts with no credit, and the block returns ``WB_DEPTH``\ +1 a
        bank, one a cycle, only after release.
-     - reference model self-test (run); ``+test=reset_core`` (planned)
+     - ``+test=reset_core`` (credits restart from zero in the bench's core
+       model); reference model self-test
    * - SR-05
      - The top's IR analysis had no load for the lanes, so its 0.8% said
        nothing about the straps that feed them.
@@ -154,7 +172,8 @@ reference model's self-test is the only one that has.
      - Each hardened lane's power from its own run is drawn at its supply pins
        in the top's analysis, and the M7 straps are sized for 0.8% with that
        load.
-     - top IR sign-off run (planned)
+     - The top's sign-off takes each lane's power from the lane's own run.
+       Strap sizing against that load is not separately recorded (planned).
    * - SR-06
      - Under ECO 1, ties between ports at count 2 in port order starve ports 6
        and 7 when eight ports read one bank.

@@ -41,7 +41,10 @@ set south_centre_width 120.0
 
 # Supply grid
 set strap_pitch 5.4
-set lane_strap_pitch 10.8
+# M7 pairs every 5.4 um: at 10.8 um the lanes' own current (27 mW each)
+# dropped 1.19% on the top's straps against its 0.8% share, and M7 may not
+# be drawn wider than 0.64 um
+set lane_strap_pitch 5.4
 
 # Scan: the top's own chains by scan port, then four for each lane
 set scan_chain_clocks {clk clk clk axi_clk}

@@ -69,3 +69,63 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - 25,720
      - 3,797 cells, 11,917 core
      - :doc:`lane-place`
+   * - lane-L1
+     - lane
+     - 6667b8e flow, b3aa69f RTL
+     - final
+     - +46.9
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 router
+     - 27,256 to 28,067
+     - 50.6% utilization
+     - :doc:`lane-backend`
+   * - lane-L6
+     - lane
+     - dc40d66
+     - sign-off
+     - +53.4 (sign-off)
+     - 0
+     - +17.0 (FF, sign-off)
+     - 4 to 6 gcell edges over reduced capacity, real tracks free
+     - 0 judged
+     - 28,628
+     - 4,146.1 cells, 11,917.4 core
+     - :doc:`lane-backend`
+   * - top-T2
+     - top
+     - 56593b5 RTL of 05:05
+     - final
+     - -40.9
+     - -156.2
+     - +8.6 (FF)
+     - n/a
+     - 0 router
+     - 43,128
+     - n/a
+     - :doc:`top-backend`
+   * - top-T5
+     - top
+     - 12e0e90 RTL
+     - sign-off layout checks
+     - +7.7 (sign-off)
+     - 0
+     - +14.4 (FF, sign-off)
+     - 8 gcell edges over reduced capacity, real tracks free
+     - 0 judged
+     - 44,551
+     - 5,368.6 cells, 89,582.1 core
+     - :doc:`top-backend`
+   * - top-T7
+     - top
+     - 6ba8d94 (frozen RTL with the reset notice)
+     - final
+     - +28.1
+     - 0
+     - +14.8 (FF)
+     - see T5
+     - 0 router
+     - see README
+     - see README
+     - :doc:`top-backend`
