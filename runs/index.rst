@@ -129,3 +129,15 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - see README
      - see README
      - :doc:`top-backend`
+   * - top-T8
+     - top
+     - 4454a57
+     - sign-off, SIGNOFF PASS
+     - +33.7 (sign-off)
+     - 0
+     - +14.5 (FF, sign-off)
+     - see T5
+     - 0 judged
+     - 41,437
+     - 5,128.9 cells, 89,582.1 core
+     - :doc:`top-backend`

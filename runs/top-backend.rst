@@ -94,3 +94,34 @@ The gated AXI ready of the freeze commit put a ``clk``-launched path into an
 The RTL fix (a reset notice for the slave) took the top back to the flow's
 usual figures: final setup +28.1 ps at SS and hold +14.8 ps at FF, built
 from synthesis to GDS in about two minutes.
+
+T8, straps for the lanes' load
+------------------------------
+
+The whole sign-off of T7 passed every check it reached but ir: 1.19% on VDD
+at ``u_lane2`` and 1.15% on VSS against the top's 0.8% share, because the
+top's analysis draws each lane's own power (27.4 mW) at the lane's supply
+pins. The M7 pairs over the lanes came every 10.8 um, and M7 may not be drawn
+wider than 0.64 um, so they now come every 5.4 um. The whole sign-off of T8
+then passed every check (SIGNOFF PASS): setup +33.7 ps at SS, hold +14.5 ps at
+FF, static drop 0.72% on both rails, 134 and 135 M7 pin shapes, total power
+133.7 mW with the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M7 pair pitch
+     - Drop on VDD
+     - Drop on VSS
+     - Setup at SS
+   * - T7
+     - 10.8 um
+     - 1.19%
+     - 1.15%
+     - +28.1 ps (flow)
+   * - T8
+     - 5.4 um
+     - 0.72%
+     - 0.72%
+     - +33.7 ps (sign-off)
