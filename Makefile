@@ -231,6 +231,7 @@ ci-early-top: ci-synth-top
 	signoff run signoff/prf_top.toml -D abstract=$(CI_ABSTRACT) --early build/ci/top/synth/prf_top.v --out build/signoff/ci-top-early
 
 signoff: signoff-lane signoff-top
+	$(MAKE) --no-print-directory own-checks
 
 clean:
 	rm -rf build/views build/lane build/top build/abstract build/stamps
