@@ -65,7 +65,8 @@ samples the pin's new level). The slave's ready signals are low in every
 cycle after the fifth edge until the domain has left reset, so no access is
 accepted while the register file is in reset. Between a pin's fall and its domain's entry into reset the
 ports still work normally. While a domain is in reset its interfaces refuse
-every transfer:
+every transfer, and since the outputs are registers they show it from the
+cycle after the domain enters reset:
 
 * ``clk`` in reset: ``ren_busy`` is 3, no grant, refusal or checkpoint
   response is given, every valid read tag is replayed, no operand is valid,

@@ -705,6 +705,10 @@ and adds one gate to the grant condition inside the allocation loop.
 Status
 ------
 
-The two late changes are not built yet, and no layout or sign-off run has
-been made. The sizes, flop counts and budgets here are estimates until the
-runs listed in *Navigatrix-PRF design review* replace them.
+The base revision is built and both levels pass sign-off. The sizes and
+flop counts above were estimated for a write-buffer depth of 4, before the
+first synthesis. The first synthesis set ``WB_DEPTH`` to 6, the depth nearest
+25,000 cells a lane: the lane synthesizes to 21,454 cells with 3,860 flops
+and is placed and routed at 28,628 cells, which fills 51.2% of the planned
+outline, not 46%. The measured areas are in the README and the runs in
+``runs/``. The two late changes are specified above and not built yet.
