@@ -30,3 +30,11 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline at 46% utilization, set at RTL freeze: 6,018.7 um2 of cells and
+# macros at the final stage need a core of 13,084 um2, about 13,600 um2 of die
+# at 2:1 with a 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+min = 13000
+max = 14000

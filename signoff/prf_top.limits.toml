@@ -103,3 +103,9 @@ min = 4.0
 [[goal]]
 figure = "bench_alloc_rate"
 min = 4.0
+
+# Outline set at RTL freeze: four lanes of about 13,600 um2 in a row with
+# 10 um channels, the checkpoint macros at the west end, about 753 x 130 um
+[[goal]]
+figure = "die_area_um2"
+max = 100000
