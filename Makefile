@@ -2,6 +2,8 @@
 # Every output lands in build/. A stage runs again only when the content of its inputs changes.
 
 include tools/tools.mk
+include eco/eco.mk
+include flow/eco.mk
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow

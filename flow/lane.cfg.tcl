@@ -4,11 +4,18 @@ set design prf_lane
 set macro_masters {fakeregfile_64x64}
 set hard_blocks {}
 
-# Floorplan
-set die_width 157.032
-set die_height 79.11
-set core_margin 1.08
+# Floorplan: the outline follows from the area at the final stage. The
+# cells, taps and buffers of the last routed lane measured 4,146.1 um2 (lane
+# run L7, runs/lane-backend.rst); the macros' area is read from their views.
+# The core holds them at the utilization target with the long edge north.
+set final_cell_area 4146.1
 set utilization_target 46
+set core_aspect 2.0
+set core_margin 1.08
+# Die edges on a common multiple of the site (0.054 um) and the M5 pin
+# tracks (0.048 um), rows of 0.27 um
+set die_width_grid 0.432
+set row_height 0.27
 set stack_layers {M1 M6}
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}

@@ -4,28 +4,37 @@ set design prf_top
 set macro_masters {fakeram7_64x256}
 set hard_blocks {prf_lane}
 
-# Floorplan
-set die_width 725.004
-set die_height 126.09
+# Floorplan: the outline follows from the lanes' abstract, the checkpoint
+# column and the channels; the height from the aspect, in whole rows
 set core_margin 1.08
 set stack_layers {M1 M7}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set supply_pin_layer M7
+set top_aspect 6.0
+set row_height 0.27
+set die_width_grid 0.432
 
-# Lanes in a row under the north strip, west to east; the lane pitch is a
-# whole number of M5 tracks so that lane and top pins share tracks
+# Lanes in a row under the north strip, west to east. The lane pitch is the
+# lane's width and the least channel rounded up to whole M5 tracks, so that
+# lane and top pins share tracks.
 set lane_order {u_lane0 u_lane1 u_lane2 u_lane3}
-set lane_west 62.016
-set lane_pitch 167.04
+set lane_channel 10.0
+set lane_track_pitch 0.048
 set lane_north_gap 5.0
 set lane_halo 0.54
+# Room east of the last lane for the AXI4-Lite slave's pins and buffers
+set lane_east_gap 4.8
 
-# Checkpoint macros at the west end, pins facing east
+# Checkpoint macros at the west end, pins facing east, and the column of
+# free-pool logic between them and the first lane
 set ram_west 2.16
 set ram_south 10.8
 set ram_gap 12.96
+set checkpoint_logic_width 26.6
 set macro_halo 1.08
+# Least room under the lanes for the top's own rows
+set south_band_min 30.0
 
 # Pins
 set pin_layer M5

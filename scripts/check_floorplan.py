@@ -19,7 +19,10 @@ TARGETS = {
     "top": {"aspect": 5.8, "utilization": None, "top_layer": "M7", "chain_limit": 1500},
 }
 ASPECT_TOLERANCE = 0.10
-UTILIZATION_TOLERANCE = 5.0
+# The floorplan is judged at placement, before the clock tree, repair and
+# hold buffers add 2 to 3 points (lane run L8: 43.9% placed, 46.2% final),
+# so it allows 4 points here; level_targets holds the final stage to 2
+UTILIZATION_TOLERANCE = 4.0
 SLVT_LIMIT = 28.0
 LANE_DROP = 5.0
 LANE_CHANNEL_LIMIT = 12.0

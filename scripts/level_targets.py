@@ -17,6 +17,8 @@ PHYSICAL_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 # Targets of the specification
 ASPECT = {"lane": 2.0, "top": 6.0}
 LANE_UTILIZATION = 46.0
+# The lane is held to its target within 2 points at the final stage
+LANE_UTILIZATION_TOLERANCE = 2.0
 SLVT_LIMIT = check_floorplan.SLVT_LIMIT
 UTILIZATION_TOLERANCE = check_floorplan.UTILIZATION_TOLERANCE
 ASPECT_TOLERANCE = check_floorplan.ASPECT_TOLERANCE
@@ -122,8 +124,9 @@ class Level:
         self.lines.append(f"utilization {utilization:.1f}% ({cell_area:.0f} um2 of cells and taps, "
                           f"{block_area:.0f} um2 of macros and blocks, core {core_area:.0f} um2)")
         self.lines.append(f"SLVT {slvt} of {logic} logic cells, {share:.1f}% (at most {SLVT_LIMIT:g}%)")
-        if self.level == "lane" and abs(utilization - LANE_UTILIZATION) > UTILIZATION_TOLERANCE:
-            self.miss(f"utilization {utilization:.1f}%, target {LANE_UTILIZATION:g}% within {UTILIZATION_TOLERANCE:g} points")
+        if self.level == "lane" and abs(utilization - LANE_UTILIZATION) > LANE_UTILIZATION_TOLERANCE:
+            self.miss(f"utilization {utilization:.1f}%, target {LANE_UTILIZATION:g}% within "
+                      f"{LANE_UTILIZATION_TOLERANCE:g} points")
         if share > SLVT_LIMIT:
             self.miss(f"SLVT share {share:.1f}%, limit {SLVT_LIMIT:g}%")
 

@@ -1,5 +1,32 @@
 # Floorplan procedures shared by the levels
 
+# Rounds a length to the nearest multiple of a grid
+proc snap {length grid} {
+  return [expr {round($length / $grid) * $grid}]
+}
+
+# A block's die from its area at the final stage: the cells' measured area
+# and the macros' area from their views, at the utilization target, with the
+# core's aspect and margin; the height in whole rows
+proc size_die_from_area {} {
+  global final_cell_area utilization_target core_aspect core_margin \
+    die_width die_height die_width_grid row_height macro_masters
+  set macro_area 0.0
+  foreach inst [find_instances $macro_masters] {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * \
+      [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set core_area [expr {($final_cell_area + $macro_area) * 100.0 / $utilization_target}]
+  set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $row_height]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  set die_width [snap [expr {$core_area / $core_height + 2 * $core_margin}] $die_width_grid]
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  puts [format "die %.3f x %.3f um (%.1f um2): cells %.1f um2 and macros %.1f um2 fill %.1f%% of a %.3f x %.3f um core" \
+    $die_width $die_height [expr {$die_width * $die_height}] $final_cell_area $macro_area \
+    [expr {100.0 * ($final_cell_area + $macro_area) / ($core_width * $core_height)}] $core_width $core_height]
+}
+
 # Die and core with rows, and the kit's routing tracks
 proc make_die {} {
   global die_width die_height core_margin kit_site kit_tracks_file

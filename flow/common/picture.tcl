@@ -22,5 +22,6 @@ set options {}
 foreach layer $picture_hidden_layers {
   lappend options -display_option [list "Layers/$layer" false]
 }
+set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
 save_image {*}$options -resolution [expr {$die_width / $picture_width}] \
   [file normalize [file join build $level $stage.png]]

@@ -8,6 +8,7 @@ read_verilog build/lane/synth/$design.v
 link_design $design
 read_timing_setup
 
+size_die_from_area
 make_die
 
 # Register file macros

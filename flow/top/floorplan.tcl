@@ -8,14 +8,36 @@ read_verilog build/top/synth/$design.v
 link_design $design
 read_timing_setup
 
+# Outline from the lane's abstract and the checkpoint macros' views
+set block [ord::get_db_block]
+set lane_width [ord::dbu_to_microns [[[$block findInst [lindex $lane_order 0]] getMaster] getWidth]]
+set lane_height [ord::dbu_to_microns [[[$block findInst [lindex $lane_order 0]] getMaster] getHeight]]
+set rams [find_instances $macro_masters]
+set ram_width [ord::dbu_to_microns [[[lindex $rams 0] getMaster] getWidth]]
+set ram_stack [expr {$ram_south + ($ram_gap * ([llength $rams] - 1))}]
+foreach ram $rams {
+  set ram_stack [expr {$ram_stack + [ord::dbu_to_microns [[$ram getMaster] getHeight]]}]
+}
+set lane_pitch [expr {ceil(($lane_width + $lane_channel) / $lane_track_pitch) * $lane_track_pitch}]
+set lane_west [expr {ceil(($ram_west + $ram_width + $checkpoint_logic_width) / $lane_track_pitch) * $lane_track_pitch}]
+set lane_count [llength $lane_order]
+set die_width [expr {ceil(($lane_west + ($lane_count - 1) * $lane_pitch + $lane_width + $lane_east_gap) \
+  / $die_width_grid) * $die_width_grid}]
+set die_height [expr {[snap [expr {$die_width / $top_aspect - 2 * $core_margin}] $row_height] + 2 * $core_margin}]
+set least_height [expr {max($lane_height + $lane_north_gap + $south_band_min, $ram_stack + 2 * $core_margin)}]
+if {$die_height < $least_height} {
+  error [format "die height %.2f um at %g:1 leaves no room for the lanes or the checkpoint column (%.2f um)" \
+    $die_height $top_aspect $least_height]
+}
+puts [format "die %.3f x %.3f um (%.0f um2), lanes %.3f x %.3f um at a pitch of %.3f um (channels %.3f um) from x %.3f" \
+  $die_width $die_height [expr {$die_width * $die_height}] $lane_width $lane_height $lane_pitch \
+  [expr {$lane_pitch - $lane_width}] $lane_west]
+
 make_die
 
 # Lanes
 # Each lane sits the strip's height below the north edge, so that the top's
 # buffer for every north port fits between the lane and its pin
-set block [ord::get_db_block]
-set lane_width [ord::dbu_to_microns [[[$block findInst [lindex $lane_order 0]] getMaster] getWidth]]
-set lane_height [ord::dbu_to_microns [[[$block findInst [lindex $lane_order 0]] getMaster] getHeight]]
 set lane_y [expr {$die_height - $lane_north_gap - $lane_height}]
 set index 0
 foreach lane $lane_order {

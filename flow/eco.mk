@@ -1,0 +1,1 @@
+# ECO layout: each ECO as a script on the routed base top database, and its hand-off
