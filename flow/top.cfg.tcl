@@ -83,6 +83,7 @@ set clock_cluster_size 24
 # Repair after the tree and on the routed wires, with both corners loaded
 set setup_margin 10
 set hold_margin 12
+set hold_missed_only 1
 # Sign-off has read the top's paths into the lanes about 20 ps below the
 # flow's extraction, so the routed repair aims further
 set routed_setup_margin 25

@@ -194,7 +194,7 @@ foreach object [lrange [enable_tree $enable_net] 1 end] {
 
 # Setup and hold at both corners, then legal rows
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

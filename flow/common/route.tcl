@@ -25,7 +25,7 @@ if {$route_repair_design} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental
 
@@ -62,7 +62,7 @@ foreach view_corner $timing_corners {
 write_figures route_extracted [file join $route_dir extracted_figures.json]
 global_route -start_incremental
 repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [file join $route_dir drc.rpt] -verbose 1

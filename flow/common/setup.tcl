@@ -49,6 +49,16 @@ proc read_physical_views {} {
   }
 }
 
+# Hold repair; a level that sets hold_missed_only pads only the ends that miss the margin
+proc repair_hold {} {
+  global hold_margin hold_missed_only
+  if {[info exists hold_missed_only] && $hold_missed_only} {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+}
+
 # Constraints, wires and cell choices once the design is linked
 proc read_timing_setup {{mode func}} {
   global design kit_rc_file kit_dont_use

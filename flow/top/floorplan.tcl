@@ -122,6 +122,40 @@ spread_pins [ports_by_prefix $west_pins] west $pin_edge_margin [expr {$die_heigh
 spread_pins [ports_by_prefix $east_pins] east $pin_edge_margin [expr {$die_height - $pin_edge_margin}] $side_pin_layer
 
 insert_taps
+
+# Channels without rows
+# A channel's rows are shorter than the tap distance, so each one carried two
+# end caps and a tap for almost no logic: 2,518 of the top's 5,563 taps in
+# the first run on this outline. The channels are left to routing, and their
+# rows and taps are removed.
+set channel_boxes {}
+for {set index 1} {$index < [llength $lane_order]} {incr index} {
+  set west [[$block findInst [lindex $lane_order [expr {$index - 1}]]] getBBox]
+  set east [[$block findInst [lindex $lane_order $index]] getBBox]
+  lappend channel_boxes [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+}
+proc inside_channel {box channel_boxes} {
+  foreach channel $channel_boxes {
+    lassign $channel x_min y_min x_max y_max
+    if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && [$box yMin] >= $y_min && [$box yMax] <= $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $kit_tap_cell && [inside_channel [$inst getBBox] $channel_boxes]} {
+    odb::dbInst_destroy $inst
+    incr removed_taps
+  }
+}
+set channel_rows [lmap row [$block getRows] { expr {[inside_channel [$row getBBox] $channel_boxes] ? $row : [continue]} }]
+foreach row $channel_rows {
+  odb::dbRow_destroy $row
+}
+puts "channels: [llength $channel_rows] rows and $removed_taps taps removed"
+
 connect_supplies
 
 # Supply grid
