@@ -10,7 +10,7 @@ prf_lane,excepted_endpoints,0
 prf_lane,exceptions,2
 prf_lane,hold_slack_ns,0.016987
 prf_lane,period_ns,1.11111
-prf_lane,power_mw,27.4351
+prf_lane,power_mw,26.0895
 prf_lane,setup_slack_ns,0.053388
 prf_lane,synth_cells,21454
 prf_lane,timed_endpoints,17818
