@@ -291,4 +291,7 @@ own-checks-fail:
 	! python3 scripts/level_targets.py --level top --stage final --def tests/cases/top_targets_faults.def \
 	  --clock tests/cases/clock_skew_faults.txt --out $(OWN_DIR)/cases/targets > $(OWN_DIR)/cases/targets.log 2>&1
 	grep 'MISS top: channel' $(OWN_DIR)/cases/targets.log
+	! python3 scripts/level_targets.py --level lane --stage final --def tests/cases/lane_old_outline.def \
+	  --out $(OWN_DIR)/cases/targets_lane > $(OWN_DIR)/cases/targets_lane.log 2>&1
+	grep 'MISS lane: utilization 51.2%' $(OWN_DIR)/cases/targets_lane.log
 	grep 'MISS clock clk' $(OWN_DIR)/cases/targets.log
