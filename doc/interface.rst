@@ -6,7 +6,7 @@ partition sees at the ports of ``prf_lane``. It is written so that a bench can
 be built from it alone. The sizes come from ``rtl/prf_pkg.sv``: 256 registers
 in 4 banks of 64, 4 lanes of 64 bits, 4 allocation slots, 8 read ports,
 6 writeback buses, 64 checkpoints per thread and ``WB_DEPTH`` write-buffer
-entries per bank (4).
+entries per bank (6).
 
 Conventions
 -----------
@@ -587,6 +587,138 @@ is sent, so the visibility rule counts from its port cycle. With the
 ``WB_DEPTH``\ +1 credits in use, one writeback a bank a cycle goes on without
 a gap, because each commit's credit returns in the next cycle and is spent in
 the cycle after.
+
+Reserving write-buffer space at issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core that cannot hold a finished result (design review, SR-02) books the
+result's place at issue. The block's drain and credit return follow from the
+writebacks alone, so the core can work out at issue whether the result will
+find a credit in its arrival cycle. ``+test=workload`` runs this rule.
+
+*What is counted.* For each bank ``b`` and port cycle ``y`` the core keeps:
+
+* ``A_b(y)``, the results booked to arrive at bank ``b`` with port cycle ``y``.
+* ``D_b(y)``, the bank's backlog after ``y``. That is the writebacks the bank
+  has taken whose credit has not yet been returned, plus the reset credits
+  not yet returned: ``D_b(y) = max(D_b(y-1) + A_b(y) - 1, 0)``. The block
+  returns a credit on ``wb_credit[b]`` in cycle ``y+1`` exactly when
+  ``D_b(y-1) + A_b(y) > 0``. After reset ``D_b`` is ``WB_DEPTH``\ +1 in the
+  port cycle before the first one out of reset, so it is 0 from the cycle in
+  which the core has received the ``WB_DEPTH``\ +1 credits of the bank.
+* ``C_b(y) = WB_DEPTH + 1 - D_b(y-2) - A_b(y-1)``, the credits that the core
+  will hold for bank ``b`` in port cycle ``y``.
+
+*When a place is booked.* An operation issues with its operand read in port
+cycle ``n``. Its operands appear in ``n+4``, it executes for its latency
+``L`` (at least 1) and writes back with port cycle ``m = n + 4 + L``. It
+issues in ``n`` only if, with its result added to ``A_b(m)``:
+
+* ``A_b(y) <= C_b(y)``, that is ``D_b(y-2) + A_b(y-1) + A_b(y) <=
+  WB_DEPTH + 1``, for every ``y`` from ``m`` up to one after the latest
+  booked arrival, and
+* at most six results of all banks are booked for ``m``, and the result
+  takes one of the free buses.
+
+Otherwise the operation is not issued in ``n`` and tries again later, with a
+later ``m``. The operations of one cycle are checked one after another, each
+with the earlier ones added. The result is then sent in ``m`` on its booked
+bus, with no look at ``wb_credit``. A squashed result comes off ``A_b(m)``,
+which cannot break the rule for any other result.
+
+*When a place is freed.* Its credit comes back on ``wb_credit[b]`` one a
+cycle in arrival order: in ``y+1`` for each ``y`` in which ``D_b`` counts
+down. The core may spend it from port cycle ``y+2`` on, and ``C_b`` counts
+it from then. In a steady stream of one result a bank a cycle ``D_b`` stays
+at most ``WB_DEPTH``\ -1, and every bank commits every cycle.
+
+``C_b(y)`` is exactly the core's credit count in ``y``, so every writeback
+finds a credit. The buffer holds at most ``D_b`` entries, so the rule also
+keeps a bank with ``s > 0`` entries at the start of ``y`` to
+``s + A_b(y) <= WB_DEPTH``, and the buffer never overflows.
+
+Example with ``WB_DEPTH`` = 6, nothing booked for bank 0 and ``D_0`` = 0
+up to port cycle 18:
+
+* Cycle 12: six operations of bank 0 issue with ``L`` = 4, so ``m`` = 20.
+  Checks: ``y`` = 20 gives 0 + 0 + 6 = 6, and ``y`` = 21 gives 0 + 6 + 0 = 6.
+  Both are within 7, so all six are booked.
+* Cycle 13: one issues with ``L`` = 4 (``m`` = 21). Checks: ``y`` = 21 gives
+  0 + 6 + 1 = 7, and ``y`` = 22 gives ``D_0(20)`` + 1 + 0 = 5 + 1 = 6. It is
+  booked. A second one with ``L`` = 4 would make ``y`` = 21 give
+  0 + 6 + 2 = 8, so it is not issued.
+* Cycle 14: that operation tries again with ``m`` = 22. Checks: ``y`` = 22
+  gives 5 + 1 + 1 = 7, and ``y`` = 23 gives 5 + 1 + 0 = 6. It is booked. An
+  operation with ``L`` = 1 also issues (``m`` = 19). Checks: ``y`` = 19 to
+  23 give 1, 7, 7, 7 and 6, so it is booked too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port cycle ``y``
+     - ``A_0(y)``
+     - ``C_0(y)``
+     - ``D_0(y)``
+     - ``wb_credit[0]`` in ``y+1``
+     - Buffer entries after ``y``
+   * - 18
+     - 0
+     - 7
+     - 0
+     - 0
+     - 0
+   * - 19
+     - 1
+     - 7
+     - 0
+     - 1
+     - 0 (commits from its bus)
+   * - 20
+     - 6
+     - 6
+     - 5
+     - 1
+     - 5 (the lowest bus commits)
+   * - 21
+     - 1
+     - 1
+     - 5
+     - 1
+     - 5 (all six entries in use at the edge)
+   * - 22
+     - 1
+     - 1
+     - 5
+     - 1
+     - 5
+   * - 23
+     - 0
+     - 1
+     - 4
+     - 1
+     - 4
+   * - 24
+     - 0
+     - 2
+     - 3
+     - 1
+     - 3
+   * - 27
+     - 0
+     - 5
+     - 0
+     - 1
+     - 0
+   * - 28
+     - 0
+     - 6
+     - 0
+     - 0
+     - 0
+
+In 20 the core holds six credits: the one spent in 19 comes back in 20 and
+can be spent from 21. In 21, 22 and 23 it holds one each, and the
+``WB_DEPTH``\ +1 are all back from 29.
 
 Further rules
 ~~~~~~~~~~~~~

@@ -1986,22 +1986,8 @@ module prf_tb;
         end
       end
     end
-    for (int b = 0; b < count_4; b++) begin
-      int bus;
-      bus = (b + cyc) % 6;
-      if (write_fifo[b].size() > 0 && core_credit[b] > 0) begin
-        int tag;
-        tag = write_fifo[b][0];
-        if (tag_writable(tag, cyc + 1)) begin
-          void'(write_fifo[b].pop_front());
-          add_writeback(bus, tag);
-          readable[b].push_back(tag);
-          if (readable[b].size() > 40) begin
-            void'(readable[b].pop_front());
-          end
-        end
-      end
-    end
+    // Writebacks come from the core model, which books them at issue
+    cm_step();
     for (int p = 0; p < count_8; p++) begin
       int b;
       b = (p / 2 + cyc) % 4;
@@ -2011,6 +1997,351 @@ module prf_tb;
       end else begin
         drive.rd_tag[8 * p +: 8] = 8'($urandom_range(63) * 4 + b);
       end
+    end
+    cm_burst_reads();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Core model of the workload run (design review SR-02): a core that
+  // cannot hold a finished result. An operation issues with its operand
+  // read in port cycle n, executes for its own latency L (at least one
+  // cycle) and writes back with port cycle m = n + 4 + L, so its bank and
+  // arrival cycle are fixed at issue. The core books the result's place in
+  // the bank at issue, from the block's documented drain and credit return
+  // (doc/interface.rst, "Reserving write-buffer space at issue"), and never
+  // holds a result back: an operation that finds no place at its arrival
+  // cycle, in its bank or on a bus, waits at issue.
+
+  localparam int CM_READ_LAT = 4;
+  localparam int CM_LAT_MIN = 1;
+  localparam int CM_LAT_MAX = 4;
+  localparam int CM_WIDTH = 6;
+  localparam int CM_SCAN = 16;
+  localparam int CM_H = 32;
+  localparam int CM_LOOK = CM_READ_LAT + CM_LAT_MAX + 3;
+  // Issue starts once every bank has this many operations waiting. Rename
+  // grants one register a bank a cycle, as many as a bank drains, so only
+  // operations kept waiting at issue cover the cycles in which the
+  // latencies leave a bank with no arrival
+  localparam int CM_RESERVE = 8;
+
+  bit cm_on;
+  bit cm_hold;
+  bit cm_started;
+  bit cm_bank_waits [4];
+  int cm_start;
+  // Waiting operations, oldest first: destination tag and latency
+  int cm_op_tag [$];
+  int cm_op_lat [$];
+  bit cm_pending [256];
+  // Calendar by port cycle y (index y % CM_H): results booked per bank, and
+  // per bus the tag booked (-1 none); the bank's backlog D after y and
+  // whether the block returns a credit for y (pulse in y+1)
+  int cm_book [4][CM_H];
+  int cm_bus_tag [CM_H][6];
+  int cm_owed [4][CM_H];
+  bit cm_give [4][CM_H];
+  int cm_done;
+  // Directed burst: six results to one bank in one port cycle, one more in
+  // the next (state 1 waits for room, 2 issues the seventh, 3 done)
+  int cm_burst_bank;
+  int cm_burst_state;
+  int cm_burst_m;
+  int cm_burst_tags [$];
+  // Statistics
+  int cm_issued;
+  int cm_stall_bank;
+  int cm_stall_bus;
+  int cm_max_owed;
+  int cm_max_wait;
+  int cm_op_born [$];
+
+  // Start with the block WB_DEPTH+1 credits owed for each bank at the first
+  // port cycle out of reset, counted down one a cycle since then
+  task automatic cm_init();
+    cm_on = 1'b1;
+    cm_hold = 1'b0;
+    cm_started = 1'b0;
+    cm_start = cyc;
+    cm_done = cyc;
+    cm_op_tag.delete();
+    cm_op_lat.delete();
+    cm_op_born.delete();
+    for (int t = 0; t < count_256; t++) begin
+      cm_pending[t] = 1'b0;
+    end
+    for (int y = 0; y < CM_H; y++) begin
+      for (int b = 0; b < count_4; b++) begin
+        cm_book[b][y] = 0;
+        cm_owed[b][y] = 0;
+        cm_give[b][y] = 1'b0;
+      end
+      for (int j = 0; j < count_6; j++) begin
+        cm_bus_tag[y][j] = -1;
+      end
+    end
+    for (int b = 0; b < count_4; b++) begin
+      int left;
+      left = WB_DEPTH + core_exit - cyc;
+      cm_owed[b][cyc % CM_H] = left > 0 ? left : 0;
+      cm_owed[b][(cyc - 1) % CM_H] = left + 1 > 0 ? left + 1 : 0;
+    end
+    cm_burst_bank = -1;
+    cm_burst_state = 0;
+    cm_burst_tags.delete();
+    cm_issued = 0;
+    cm_stall_bank = 0;
+    cm_stall_bus = 0;
+    cm_max_owed = 0;
+    cm_max_wait = 0;
+  endtask
+
+  // Port cycle y is driven: D(y) = max(D(y-1) + A(y) - 1, 0), and a credit
+  // leaves for y when D(y-1) + A(y) > 0
+  task automatic cm_fold(int y);
+    for (int b = 0; b < count_4; b++) begin
+      int total;
+      total = cm_owed[b][(y - 1) % CM_H] + cm_book[b][y % CM_H];
+      cm_give[b][y % CM_H] = total > 0;
+      cm_owed[b][y % CM_H] = total > 0 ? total - 1 : 0;
+      if (cm_owed[b][y % CM_H] > cm_max_owed) begin
+        cm_max_owed = cm_owed[b][y % CM_H];
+      end
+      // The slot half a calendar ahead is free for later bookings
+      cm_book[b][(y + CM_H / 2) % CM_H] = 0;
+    end
+    for (int j = 0; j < count_6; j++) begin
+      cm_bus_tag[(y + CM_H / 2) % CM_H][j] = -1;
+    end
+    cm_done = y;
+  endtask
+
+  // The rule: with count more results in port cycle m and count_next in
+  // m+1, every port cycle y from m on keeps D(y-2) + A(y-1) + A(y) within
+  // WB_DEPTH+1, the credits that the core will hold in y
+  function automatic bit cm_fits(int b, int m, int count, int count_next);
+    int owed_2;
+    int owed_1;
+    int arrive_1;
+    owed_2 = cm_owed[b][(cm_done - 1) % CM_H];
+    owed_1 = cm_owed[b][cm_done % CM_H];
+    arrive_1 = cm_book[b][cm_done % CM_H];
+    for (int y = cm_done + 1; y <= cm_done + CM_LOOK; y++) begin
+      int arrive;
+      int total;
+      arrive = cm_book[b][y % CM_H] + (y == m ? count : 0) + (y == m + 1 ? count_next : 0);
+      if (y >= m && owed_2 + arrive_1 + arrive > WB_DEPTH + 1) begin
+        return 1'b0;
+      end
+      total = owed_1 + arrive;
+      owed_2 = owed_1;
+      owed_1 = total > 0 ? total - 1 : 0;
+      arrive_1 = arrive;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int cm_free_bus(int m, int b);
+    for (int i = 0; i < count_6; i++) begin
+      int j;
+      j = (m + b + i) % 6;
+      if (cm_bus_tag[m % CM_H][j] < 0) begin
+        return j;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic cm_book_op(int tag, int m, int bus);
+    cm_book[tag % 4][m % CM_H]++;
+    cm_bus_tag[m % CM_H][bus] = tag;
+    cm_issued++;
+  endtask
+
+  // Index of the k-th oldest waiting operation of bank b, -1 if none
+  function automatic int cm_find(int b, int k);
+    int seen;
+    seen = 0;
+    foreach (cm_op_tag[i]) begin
+      if (cm_op_tag[i] % 4 == b) begin
+        if (seen == k) begin
+          return i;
+        end
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic cm_take(int i);
+    if (cyc - cm_op_born[i] > cm_max_wait) begin
+      cm_max_wait = cyc - cm_op_born[i];
+    end
+    cm_op_tag.delete(i);
+    cm_op_lat.delete(i);
+    cm_op_born.delete(i);
+  endtask
+
+  // Directed burst, booked ahead of the other operations: all six results
+  // in one port cycle with latency CM_LAT_MAX, then a seventh in the next
+  task automatic cm_burst(int n);
+    int b;
+    int m;
+    b = cm_burst_bank;
+    m = n + CM_READ_LAT + CM_LAT_MAX;
+    if (cm_burst_state == 1 && cm_find(b, 6) >= 0 && cm_fits(b, m, 6, 1)) begin
+      for (int k = 0; k < count_6; k++) begin
+        int i;
+        if (cm_bus_tag[m % CM_H][k] >= 0) begin
+          fail($sformatf("core model: bus %0d already booked in port cycle %0d", k, m));
+        end
+        i = cm_find(b, 0);
+        cm_burst_tags.push_back(cm_op_tag[i]);
+        cm_book_op(cm_op_tag[i], m, k);
+        cm_take(i);
+      end
+      cm_burst_m = m;
+      cm_burst_state = 2;
+    end else if (cm_burst_state == 2) begin
+      int i;
+      int bus;
+      i = cm_find(b, 0);
+      bus = cm_free_bus(m, b);
+      if (m != cm_burst_m + 1 || i < 0 || bus < 0 || !cm_fits(b, m, 1, 0)) begin
+        fail($sformatf("core model: the seventh result of the burst to bank %0d found no place in port cycle %0d", b, m));
+      end else begin
+        cm_burst_tags.push_back(cm_op_tag[i]);
+        cm_book_op(cm_op_tag[i], m, bus);
+        cm_take(i);
+        // The eighth result would need an eighth credit
+        if (cm_fits(b, m, 1, 0)) begin
+          fail($sformatf("core model: the rule admits an eighth result to bank %0d in port cycle %0d", b, m));
+        end
+      end
+      cm_burst_state = 3;
+    end
+  endtask
+
+  // One port cycle n = cyc + 1 of the core: issue, then the results that
+  // arrive in n
+  task automatic cm_step();
+    int n;
+    int issued;
+    int i;
+    int scanned;
+    n = cyc + 1;
+    if (!cm_on) begin
+      cm_init();
+    end
+    // Port cycles up to cyc are driven; the pulse seen in cyc is the credit
+    // of cyc-1
+    while (cm_done < cyc) begin
+      cm_fold(cm_done + 1);
+    end
+    if (cyc - 1 > cm_start) begin
+      for (int b = 0; b < count_4; b++) begin
+        if (credit_obs[b] !== cm_give[b][(cyc - 1) % CM_H]) begin
+          fail($sformatf("core model: wb_credit[%0d] %b in cycle %0d, the documented drain gives %b", b, credit_obs[b], cyc,
+                         cm_give[b][(cyc - 1) % CM_H]));
+        end
+      end
+    end
+    // A register is not released before its result is written
+    for (int k = 0; k < count_4; k++) begin
+      if (drive.rel_valid[k] && cm_pending[int'(drive.rel_tag[8 * k +: 8])]) begin
+        fail($sformatf("core model: tag %0d released before its result was written", drive.rel_tag[8 * k +: 8]));
+      end
+    end
+    // Granted tags become operations, each with its own latency
+    for (int b = 0; b < count_4; b++) begin
+      while (write_fifo[b].size() > 0) begin
+        int tag;
+        tag = write_fifo[b].pop_front();
+        cm_op_tag.push_back(tag);
+        cm_op_lat.push_back($urandom_range(CM_LAT_MAX, CM_LAT_MIN));
+        cm_op_born.push_back(cyc);
+        cm_pending[tag] = 1'b1;
+      end
+    end
+    if (!cm_started) begin
+      cm_started = 1'b1;
+      for (int b = 0; b < count_4; b++) begin
+        if (cm_find(b, CM_RESERVE - 1) < 0) begin
+          cm_started = 1'b0;
+        end
+      end
+    end
+    if (cm_burst_bank >= 0 && !cm_hold) begin
+      cm_burst(n);
+    end
+    // Issue oldest first, at most CM_WIDTH a cycle
+    issued = 0;
+    i = 0;
+    scanned = 0;
+    for (int b = 0; b < count_4; b++) begin
+      cm_bank_waits[b] = 1'b0;
+    end
+    while (cm_started && !cm_hold && i < cm_op_tag.size() && issued < CM_WIDTH && scanned < CM_SCAN) begin
+      int tag;
+      int b;
+      int m;
+      int bus;
+      tag = cm_op_tag[i];
+      b = tag % 4;
+      m = n + CM_READ_LAT + cm_op_lat[i];
+      bus = cm_free_bus(m, b);
+      scanned++;
+      if ((b == cm_burst_bank && cm_burst_state != 3) || cm_bank_waits[b]) begin
+        i++;
+      end else if (bus < 0) begin
+        cm_stall_bus++;
+        cm_bank_waits[b] = 1'b1;
+        i++;
+      end else if (!cm_fits(b, m, 1, 0)) begin
+        cm_stall_bank++;
+        cm_bank_waits[b] = 1'b1;
+        i++;
+      end else begin
+        cm_book_op(tag, m, bus);
+        cm_take(i);
+        issued++;
+      end
+    end
+    // Results of port cycle n go out as booked: never held, never late
+    for (int j = 0; j < count_6; j++) begin
+      int tag;
+      tag = cm_bus_tag[n % CM_H][j];
+      if (tag >= 0) begin
+        int b;
+        b = tag % 4;
+        if (core_credit[b] <= 0) begin
+          fail($sformatf("core model: result of tag %0d reaches bank %0d in port cycle %0d with no credit", tag, b, n));
+        end
+        if (!tag_writable(tag, n)) begin
+          fail($sformatf("core model: result of tag %0d in port cycle %0d while its last write is in flight", tag, n));
+        end
+        add_writeback(j, tag);
+        cm_bus_tag[n % CM_H][j] = -1;
+        cm_pending[tag] = 1'b0;
+        readable[b].push_back(tag);
+        if (readable[b].size() > 40) begin
+          void'(readable[b].pop_front());
+        end
+      end
+    end
+  endtask
+
+  // Reads of the burst's tags on ports 0 and 1, from the cycle before the
+  // burst until its last entry has drained
+  task automatic cm_burst_reads();
+    int n;
+    int i;
+    n = cyc + 1;
+    if (cm_burst_tags.size() == 7 && n >= cm_burst_m - 1 && n <= cm_burst_m + 8) begin
+      i = 2 * (n - cm_burst_m + 1);
+      drive.rd_valid[1:0] = 2'b11;
+      drive.rd_tag[7:0] = 8'(cm_burst_tags[i % 7]);
+      drive.rd_tag[15:8] = 8'(cm_burst_tags[(i + 1) % 7]);
     end
   endtask
 
@@ -2383,6 +2714,7 @@ module prf_tb;
   task automatic test_workload();
     int warm;
     warm = 300;
+    cm_on = 1'b0;
     gen_ren = 2;
     gen_rd = 0;
     gen_wb = 0;
@@ -2418,6 +2750,38 @@ module prf_tb;
         fail($sformatf("allocation rate %0.3f below 4.0", alloc_rate));
       end
     end
+    // Directed, after the window: six results to one bank in one port
+    // cycle and a seventh in the next, all WB_DEPTH+1 credits, which fills
+    // the bank's write buffer to its full depth; the tags are read back
+    // from the buffer and from memory
+    for (int b = 0; b < count_4; b++) begin
+      int waited;
+      cm_burst_tags.delete();
+      cm_burst_bank = b;
+      cm_burst_state = 1;
+      waited = 0;
+      while (cm_burst_state != 3 && waited < 60) begin
+        tick();
+        waited++;
+      end
+      if (cm_burst_state != 3) begin
+        fail($sformatf("core model: the burst to bank %0d was not booked in %0d cycles", b, waited));
+      end
+      run_cycles(CM_READ_LAT + CM_LAT_MAX + WB_DEPTH + 4);
+      cm_burst_bank = -1;
+    end
+    // Booked results still go out; then nothing is left booked
+    cm_hold = 1'b1;
+    run_cycles(CM_READ_LAT + CM_LAT_MAX + 2);
+    for (int y = 0; y < CM_H; y++) begin
+      for (int j = 0; j < count_6; j++) begin
+        if (cm_bus_tag[y][j] >= 0) begin
+          fail($sformatf("core model: result of tag %0d still booked at the end", cm_bus_tag[y][j]));
+        end
+      end
+    end
+    $display("core model: %0d operations issued, %0d issue waits on a full bank and %0d on a full bus, bank backlog at most %0d, wait at issue at most %0d cycles",
+             cm_issued, cm_stall_bank, cm_stall_bus, cm_max_owed, cm_max_wait);
     gen_ren = 0;
     run_cycles(20);
   endtask
