@@ -499,17 +499,23 @@ Floorplan
 Lane
 ~~~~
 
-The eight macros are 8.36 x 28 um, 1,873 um² in all. For the cells we take an
-average of 0.153 um²: about 3,400 scan flops (``SDFHx1``, 0.365 um²) make
-1,240 um², and about 21,600 gates averaging 0.12 um², between ``NAND2xp5``
-(0.058 um²) and ``AO22x1`` (0.131 um²) since the crossbar is mostly AND-OR
-cells, make 2,590 um². That is 3,830 um² of cells and 5,700 um² in all, which
-at 46% utilization needs 12,390 um². At 2:1 that gives 157 x 79 um (the die
-is 157.032 x 79.11 um, on the track grid).
+The eight macros are 8.36 x 28 um, 1,873 um² in all. Before the first
+synthesis we sized the cells at 3,830 um² (3,400 scan flops and 21,600 gates).
+The lane as first routed on that estimate measured 4,146 um² of cells at its
+final stage (run L7), since taps, the clock tree, repair and hold buffers add
+about 7,000 cells to the 21,454 that synthesis gives. The outline is therefore
+set from the measured area. Cells and macros make 6,019 um², which at 46%
+needs a core of 13,084 um². A 2:1 core of that area is 80.9 um high, which we
+round to 300 rows (81.0 um), and 161.5 um wide. With the 1.08 um margin and
+the die width on the 0.432 um grid that the sites and the M5 pin tracks share,
+the die is 163.728 x 83.16 um (13,616 um²). The floorplan script computes
+these sizes from the measured cell area, the macros' views and the target, so
+the outline follows the figure when it is measured again. On this outline the
+lane's final stage holds 4,089 um² of cells, 46.2% (run L8).
 
 The macros sit along the south edge as four facing pairs. Each pair's pin
 edges look into a shared channel of 8 um, so a bank's write bus serves both
-macros, and the pair centres are 39 um apart. The crossbar, operand registers
+macros, and the pair centres are 40.4 um apart (a quarter of the core width). The crossbar, operand registers
 and writeback registers form a band along the north edge under the ``opd_``
 and ``wb_`` pins, and the buffers and parity flops lie between. The lane
 routes on M1 to M6 and brings its supplies out on M6.
@@ -535,21 +541,26 @@ routes on M1 to M6 and brings its supplies out on M6.
 Top
 ~~~
 
-The top is 725 x 126 um. Its width is the row of lanes, 4 x 157 um and
-3 x 10 um channels, 658 um, plus about 62 um at the west end for the
-checkpoint macros (33.25 x 46.8 um each, stacked, pins facing east) beside
-the free pool and arbitration, and 5 um at the east end. Its height is the
-5 um north strip, the 79 um lanes and a south strip of 42 um, which holds the
-spine, the write control at the centre and the AXI logic at the east, and
-which lets the west column stack the two checkpoint macros with their halos.
-The top's cells fill only about 13% of its own area, so the outline is set by
-the lanes, the pins and the wires, not by the cells.
+The top is 752.1 x 125.3 um (94,225 um²). Its width is the row of lanes,
+four lanes of 163.7 um at a pitch of 173.76 um (channels of 10.03 um, the
+least channel of 10 um rounded up to whole M5 tracks), plus 62 um at the west
+end for the checkpoint macros (33.25 x 46.8 um each, stacked, pins facing
+east) and the 26.6 um column of free pool and arbitration beside them, and
+4.8 um at the east end for the AXI4-Lite pins' buffers. Its height follows
+from the 6:1 aspect in whole rows. That leaves the 5 um north strip, the
+83.2 um lanes and a south strip of 37.1 um, which holds the spine, the write
+control at the centre and the AXI logic at the east, and lets the west column
+stack the two checkpoint macros with their halos. The top's cells fill only
+about 14% of its own area, so the outline is set by the lanes, the pins and
+the wires, not by the cells. The channels carry wires only and have no rows,
+because a row shorter than the tap distance needs two end caps and a tap for
+almost no logic.
 
 The north strip holds the top's buffer for each north port, in line with the
 lane pin that the port meets. Every top port needs a buffer, and the top can
 cross a lane only on M7, so the buffers cannot sit inside the lane outline.
 A lane's 912 buffers (``BUFx4``, 0.378 um wide) fill 345 um of row over its
-157 um, so they take about 2.2 of the strip's 18 rows.
+163.7 um, so they take about 2.1 of the strip's 18 rows.
 
 .. list-table::
    :header-rows: 1
@@ -589,9 +600,10 @@ The static IR-drop allowance of 2% is split 1.2% to the lane and 0.8% to the
 top, since their drops add. At 0.7 V that is 8.4 mV and 5.6 mV. Analysis uses
 1.5 mW for each ``fakeregfile_64x64`` (12 mW a lane) and 3 mW for each
 ``fakeram7_64x256`` (6 mW in the top), and cell power from the workload's
-activity. The kit's views of both macros carry clock energy of their own that
-would come on top of those figures, so the flow makes run-time copies of the
-views without internal power, and sign-off reads those. The top's M7 straps
+activity. The kit's views of both macros carry clock energy and leakage of their own
+that would come on top of those figures, so the flow makes run-time copies of
+the views without internal power and with zero leakage, and sign-off reads
+those. Power and IR figures then rest on exactly the specified macro power. The top's M7 straps
 feed the lanes' M6 pins. For the top's analysis, each hardened lane's power
 from its own run is drawn at its supply pins, and the M7 straps are sized for
 0.8% with that load.
