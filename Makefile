@@ -4,6 +4,7 @@
 include tools/tools.mk
 include eco/eco.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow

@@ -2,10 +2,13 @@
 # and a timing model for CORNER with the extracted parasitics
 
 source flow/common/setup.tcl
-read_db [file join $build_dir final.odb]
 
-set abstract_dir [file join build abstract]
+# The routed database comes from SOURCE_DIR when given (an ECO revision),
+# and the views go to ABSTRACT_DIR when given (the hand-off)
+set source_dir [expr {[info exists ::env(SOURCE_DIR)] ? $::env(SOURCE_DIR) : $build_dir}]
+set abstract_dir [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : [file join build abstract]}]
 file mkdir $abstract_dir
+read_db [file join $source_dir final.odb]
 
 # The model's arcs would carry the port driver's delay inside them, which the
 # level above adds again with its own driver, so the copy of the constraints
@@ -27,7 +30,7 @@ close $output
 set ::clock_tree_built 1
 read_constraints $model_sdc
 source $kit_rc_file
-read_spef [file join $build_dir final_$corner.spef]
+read_spef [file join $source_dir final_$corner.spef]
 
 write_timing_model -library_name ${design}_$corner [file join $abstract_dir ${design}_$corner.lib]
 if {$corner eq "SS"} {
