@@ -125,9 +125,11 @@ has not run yet.
        bounds the outline.
      - none
      - Not changed. Synthesis settings alone move the count by half. The
-       outline is bounded by a die-area goal locked at RTL freeze.
-     - areas at RTL freeze in the README; the die-area goal is for the
-       limits file (planned)
+       outline is bounded by die-area goals in the limits: 13,000 to
+       14,000 um² for the lane and at most 100,000 um² for the top.
+     - sign-off goals on ``die_area_um2`` (lane 13,616 um², top 94,225 um²);
+       ``scripts/level_targets.py`` holds the lane's final stage to 46%
+       within 2 points
    * - SR-01
      - A second flush to an older checkpoint leaks a register that the first
        flush freed through a younger row and the new path was granted again,
@@ -144,11 +146,15 @@ has not run yet.
        result whose bank has no credit.
      - integration
      - None in the block. Its drain is deterministic, one commit a bank a
-       cycle in buffer order, so the core can reserve buffer space at issue
-       for the result's arrival cycle. The reservation is an open item to
-       agree with the core.
-     - Open. ``+test=workload`` holds results until a credit returns, so its
-       4.0 does not show the reservation.
+       cycle in buffer order, so the core reserves buffer space at issue for
+       the result's arrival cycle. The rule is in the interface document
+       ("Reserving write-buffer space at issue"), with a worked example.
+     - ``+test=workload``: its core fixes each result's bank and arrival
+       cycle at issue, books the slot by the rule and never holds a result.
+       The bench asserts a credit at every writeback and the predicted credit
+       return each cycle. Write rate 4.0 over the workload window; a directed
+       phase fills a bank with six results in one cycle and a seventh in the
+       next.
    * - SR-03
      - An asynchronous reset assertion reached synchronous logic at any point
        of the clock period.
@@ -173,7 +179,9 @@ has not run yet.
        in the top's analysis, and the M7 straps are sized for 0.8% with that
        load.
      - The top's sign-off takes each lane's power from the lane's own run.
-       Strap sizing against that load is not separately recorded (planned).
+       On the 46% outline, M7 pairs over the lanes every 10.8, 8.1 and
+       5.4 um gave 1.26%, 1.00% and 0.68% on the top's rails, so they stay at
+       5.4 um (``runs/closure.rst``).
    * - SR-06
      - Under ECO 1, ties between ports at count 2 in port order starve ports 6
        and 7 when eight ports read one bank.
