@@ -37,6 +37,9 @@ logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
         check-floorplan-lane check-floorplan-top check-floorplan-fails check-flow-fails early-lane early-top \
         ci-flow eq-lane model signoff clean
 
+# Extra options for every whole sign-off run, such as --record
+SIGNOFF_FLAGS ?=
+
 # Macro views without internal power
 views:
 	$(STAMP) build/stamps/views flow/make_views.py $(MACRO_VIEWS) -- \
@@ -105,7 +108,7 @@ views-lane: abstract-lane gds-lane
 	  build/lane/final.v build/lane/final.gds
 
 signoff-lane: gds-lane
-	signoff run signoff/prf_lane.toml
+	signoff run signoff/prf_lane.toml $(SIGNOFF_FLAGS)
 
 # Top level, with the lanes as hardened blocks
 
@@ -165,7 +168,7 @@ views-top: gds-top
 	ls -l $(foreach corner,$(VIEW_CORNERS),build/top/final_$(corner).spef) build/top/final.v build/top/final.gds
 
 signoff-top: gds-top
-	signoff run signoff/prf_top.toml
+	signoff run signoff/prf_top.toml $(SIGNOFF_FLAGS)
 
 # Checks
 
