@@ -3,88 +3,219 @@ Navigatrix-PRF integration notes
 
 These notes are for the team that places ``prf_top`` in the core. The port
 behaviour is in *Navigatrix-PRF interface*, and the floorplan and clocking in
-*Navigatrix-PRF specification*.
+*Navigatrix-PRF specification*. Figures come from the top's sign-off run T12
+and the lane's run L8 (``runs/closure.rst``) unless a row says otherwise.
+
+Revisions
+---------
+
+Three revisions of the top share one lane partition, one outline, one pin
+list and one set of views for the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Function
+     - Database
+   * - base
+     - as in the specification without the late changes
+     - built by ``make gds-top`` from the frozen RTL
+   * - ECO 1
+     - read arbitration by loss count, with the order toggle
+     - a script on the routed base database (``make gds-eco1``)
+   * - ECO 2
+     - cap floor of 40 registers a thread
+     - a script on the routed base database (``make gds-eco2``)
+
+Each ECO revision holds its own change and not the other's. The ECOs change
+no port, pin, clock, clock gate or scan chain count; each lengthens one of
+the top's ``clk`` chains by its new flops (``build/eco1/scan/chains.txt``).
+The lane, the macros, the outline and every unchanged cell's place are the
+base's.
 
 Views
 -----
 
-``make signoff`` builds every view from a clean checkout. The top's views
-land in ``build/top/`` and the lane's in ``build/lane/`` and
-``build/abstract/``.
+``make handoff`` writes every view under ``build/handoff``: ``lane/`` for the
+partition and ``base/``, ``eco1/`` and ``eco2/`` for the top revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Top
-     - Lane
-   * - Netlist
-     - ``build/top/final.v``
-     - ``build/lane/final.v``
+     - Files in each folder
    * - Layout
-     - ``build/top/final.gds``, ``final.def``
-     - ``build/lane/final.gds``, ``final.def``
+     - ``DESIGN.gds`` (the top's with the lanes' routed GDS merged in)
    * - Abstract
-     - built from the top's final database by ``make views-top``
-     - ``build/abstract/prf_lane.lef``
+     - ``DESIGN.lef``
    * - Timing
-     - per corner, as for the lane
-     - ``build/abstract/prf_lane_{SS,TT,FF}.lib``
+     - ``DESIGN_SS.lib``, ``DESIGN_TT.lib``, ``DESIGN_FF.lib``
+   * - Netlist
+     - ``DESIGN.v``
    * - Parasitics
-     - ``build/top/final_{SS,TT,FF}.spef``
-     - ``build/lane/final_{SS,TT,FF}.spef``
+     - ``DESIGN_SS.spef``, ``DESIGN_TT.spef``, ``DESIGN_FF.spef``
    * - Constraints
-     - ``constraints/prf_top.func.sdc``, ``prf_top.shift.sdc``
-     - ``constraints/prf_lane.func.sdc``, ``prf_lane.shift.sdc``
+     - ``DESIGN.func.sdc``, ``DESIGN.shift.sdc``
+   * - Routed database
+     - ``DESIGN.odb``
 
-The timing views of the lane are written one corner per session from an SDC
-without driving cells, so the fast view carries fast clock-to-output delays.
-The macro views that every step reads are run-time copies of the kit's
-``fakeregfile_64x64`` and ``fakeram7_64x256`` Liberty files without their
-internal power, so that each macro's power is the specified 1.5 mW and
-3 mW alone. The macros have only typical timing views, so every figure that
-rests on them is an estimate, and the SDC derates them by 10%.
+Each timing view is written in a session with one corner loaded, from an SDC
+without driving cells, so the fast view carries fast clock-to-output delays
+and no port driver counts twice. The macros have typical timing views only,
+so every figure that rests on them is an estimate, and the SDC derates them
+by 10%. The top's own figures rest on the lane's abstract; the project's
+flat timing check times the top with every lane's own netlist and SPEF and
+reads setup +51.5 ps at SS and hold +11.9 ps at FF in functional mode
+(``make own-flat`` on T12).
 
-Placement in the core
----------------------
+Pins
+----
 
-The block is about 725 x 126 um. Operands and writeback data leave the north
-edge in lane order from the west, each lane's pins in line with that lane.
-Writeback tags, valids and credits and the load-return outputs sit at the
-north centre, rename and issue on the west edge, AXI4-Lite on the east edge
-and the load-return inputs at the south centre. The block routes on M1 to M7
-and brings its supplies out on M7. Every port has a buffer inside the block,
-and the budgets in the specification count from the mean clock arrival at
-the port registers.
+The block is 752.112 x 125.28 um and routes on M1 to M7. It brings VDD and
+VSS out as M7 straps over the whole die. Every port has a buffer inside the
+block.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk`` (1.111 ns) enters at the south centre. ``axi_clk`` must be the
-divide-by-two of ``clk`` with its rising edges on every other ``clk`` rising
-edge, because the two domains are timed together and cross without
-synchronizers. ``rst_n`` must stay low for at least 16 ``clk`` cycles and
-``axi_rst_n`` for at least 8 ``axi_clk`` cycles. Both are synchronized on
-both edges inside the block.
+   * - Edge
+     - Layer
+     - Pins
+   * - north, over each lane
+     - M5
+     - ``opd_lL_*`` and ``wb_lL_data`` in lane order from the west, each pin
+       in line with the lane pin that it meets
+   * - north, centre
+     - M7
+     - ``wb_valid``, ``wb_tag``, ``wb_credit``, ``ld_out``
+   * - west
+     - M4
+     - ``ren_*``, ``iss_*``
+   * - east
+     - M4
+     - AXI4-Lite
+   * - south, centre
+     - M5
+     - ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``, ``scan_en``,
+       ``ld_in``, the top's own scan ports
+   * - south, under each lane
+     - M5
+     - that lane's four scan inputs and outputs
 
-Writeback credits
------------------
+Clocks
+------
+
+``clk`` runs at 900 MHz. ``axi_clk`` runs at 450 MHz and must be a
+divide-by-two of ``clk`` whose rising edges meet every other ``clk`` rising
+edge at the pins, because the two domains are timed together and cross
+without synchronizers. Scan shift runs both at 100 MHz.
+
+The block's trees add this insertion delay from the pin to the registers
+(mean arrival at the top's own registers, sign-off T12); the lanes' registers
+are balanced to the same arrival within 10 ps (flat timing on T12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 361 ps
+     - 272 ps
+     - 223 ps
+   * - ``axi_clk``
+     - 228 ps
+     - 170 ps
+     - 137 ps
+
+Resets
+------
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles and ``axi_rst_n`` for
+at least 8 ``axi_clk`` cycles. Both are asynchronous at the pins and pass
+through two-flop synchronizers on both edges inside the block. While ``clk``
+logic is in reset no port accepts a transfer; the interface document gives
+each port's behaviour.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers, with 35 ps
+of setup uncertainty and 5% OCV. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``ren_*`` (rename)
+     - 550 ps
+     - 500 ps (grants)
+   * - ``iss_*`` (issue)
+     - 500 ps
+     - 450 ps (replay)
+   * - ``wb_*`` (writeback)
+     - 610 ps
+     - 445 ps (credits)
+   * - ``opd_*`` (operands)
+     -
+     - 445 ps
+   * - ``ld_in``, ``ld_out`` (load return)
+     - 390 ps
+     - 390 ps
+   * - AXI4-Lite
+     - 1,111 ps (half of ``axi_clk``)
+     - 1,111 ps
+
+Writeback credits and reservation
+---------------------------------
 
 The core must clear its writeback credit counts while ``rst_n`` is low and
-spend one credit per writeback. After reset the block returns
-``WB_DEPTH``\ +1 credits a bank, one a cycle. The block commits one write a
-bank a cycle, oldest buffered write first, so the drain of every bank can be
-predicted exactly. A core whose execution units cannot hold a result until a
-credit returns must reserve the buffer slot at issue for the result's
-arrival cycle. That reservation belongs to the issue logic of the core and
-is not built here (*Navigatrix-PRF design review*, second reading, case 2).
+spend one credit per writeback. After reset the block returns ``WB_DEPTH``
++1 = 7 credits for each bank, one a cycle. The write buffers drain one
+commit a bank a cycle, oldest first, so the credit return of every bank can
+be predicted exactly. A core whose execution units cannot hold a finished
+result books the result's buffer place at issue, for the bank and arrival
+cycle fixed by the operation's latency; the interface document gives the rule
+and a worked example ("Reserving write-buffer space at issue"). The bench's
+workload core does this and reaches 4.0 writes a cycle.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (workload at TT)
+     - IR drop
+     - Share of the 2%
+   * - ``prf_lane``
+     - 26.1 mW, of which 12.0 mW for the eight ``fakeregfile_64x64``
+     - 0.59% (VDD), 0.52% (VSS)
+     - 1.2%
+   * - ``prf_top`` with four lanes
+     - 127.0 mW, of which 6.0 mW for the two ``fakeram7_64x256`` and
+       104.4 mW for the lanes
+     - 0.68% (VDD), 0.67% (VSS)
+     - 0.8%
+
+Macro power is the specified 1.5 mW and 3 mW a macro: the run-time views
+carry no internal power and no leakage of their own. The top's analysis draws
+each lane's own sign-off power at the lane's supply pins. The drops are
+static, fed from the M7 straps; the chip's bumps and its own grid come on
+top.
 
 Test
 ----
 
-``scan_en`` high selects shift mode at 10 ns. The top has 20 scan chains:
+``scan_en`` high shifts every chain at 100 MHz. ``scan_in`` and ``scan_out``
 bits 0 to 2 on ``clk`` and bit 3 on ``axi_clk`` are the top's own, and bits
-``4+4L`` to ``7+4L`` are lane ``L``'s. The kit's scan flop has only an
+``4+4L`` to ``7+4L`` pass through lane ``L``. ASAP7's scan flop has only an
 inverting output, so a chain delivers the complement of its input when its
-length is odd. ``build/{lane,top}/scan/chains.txt`` lists every chain's flops
-in order and whether its output is inverted.
+length is odd. ``chains.txt`` next to each revision's database lists every
+chain's flops in order and whether its output is inverted.
