@@ -3,8 +3,9 @@ Navigatrix-PRF integration notes
 
 These notes are for the team that places ``prf_top`` in the core. The port
 behaviour is in *Navigatrix-PRF interface*, and the floorplan and clocking in
-*Navigatrix-PRF specification*. Figures come from the top's sign-off run T12
-and the lane's run L8 (``runs/closure.rst``) unless a row says otherwise.
+*Navigatrix-PRF specification*. Figures come from the closing sign-off run on
+commit 120b190 (top layout T12, lane layout L8, ``runs/closure.rst``) unless a
+row says otherwise.
 
 Revisions
 ---------
@@ -195,13 +196,13 @@ Power and IR drop
      - IR drop
      - Share of the 2%
    * - ``prf_lane``
-     - 26.1 mW, of which 12.0 mW for the eight ``fakeregfile_64x64``
-     - 0.59% (VDD), 0.52% (VSS)
+     - 27.3 mW, of which 12.0 mW for the eight ``fakeregfile_64x64``
+     - 0.58% (VDD), 0.52% (VSS)
      - 1.2%
    * - ``prf_top`` with four lanes
-     - 127.0 mW, of which 6.0 mW for the two ``fakeram7_64x256`` and
-       104.4 mW for the lanes
-     - 0.68% (VDD), 0.67% (VSS)
+     - 132.9 mW, of which 6.0 mW for the two ``fakeram7_64x256`` and
+       109.4 mW for the lanes
+     - 0.72% (VDD), 0.71% (VSS)
      - 0.8%
 
 Macro power is the specified 1.5 mW and 3 mW a macro: the run-time views

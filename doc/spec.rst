@@ -717,10 +717,17 @@ and adds one gate to the grant condition inside the allocation loop.
 Status
 ------
 
-The base revision is built and both levels pass sign-off. The sizes and
-flop counts above were estimated for a write-buffer depth of 4, before the
-first synthesis. The first synthesis set ``WB_DEPTH`` to 6, the depth nearest
-25,000 cells a lane: the lane synthesizes to 21,454 cells with 3,860 flops
-and is placed and routed at 28,628 cells, which fills 51.2% of the planned
-outline, not 46%. The measured areas are in the README and the runs in
-``runs/``. The two late changes are specified above and not built yet.
+The base revision is signed off at both levels. The sizes and flop counts
+above were estimated for a write-buffer depth of 4, before the first
+synthesis. The first synthesis set ``WB_DEPTH`` to 6, the depth nearest
+25,000 cells a lane: the lane synthesizes to 21,454 cells with 3,860 flops.
+The first routed lane filled 51.2% of an outline sized from the estimate, so
+the outline is now sized from that lane's measured area and the routed lane
+fills 46.2% of it (Floorplan). The measured areas are in the README and the
+runs in ``runs/``.
+
+Each late change is built as an RTL and bench patch under ``eco/``, applied
+by make to a copy of the frozen tree, and as a layout script that runs on the
+routed base top database. The two ECO revisions are therefore independent:
+each holds its own change and not the other's. Their sign-off state is in the
+README.

@@ -44,13 +44,16 @@ each.
      - +14.8 ps
    * - power (sign-off, workload at TT)
      - 27.4 mW
-     - 26.1 mW
+     - 26.1 mW with the old workload core, 27.3 mW with the core that
+       reserves at issue (closing run)
    * - IR drop VDD / VSS (sign-off, 1.2% share)
      - 0.74%
-     - 0.59% / 0.52%
+     - 0.59% / 0.52%, 0.58% / 0.52% in the closing run
 
-Of the 1.3 mW less power, 1.03 mW is the macros' leakage (8 x 0.129 mW)
-that the views no longer carry. The sign-off's macro figure is 12.28 mW: the
+On the same bench, 1.03 mW of the 1.3 mW less power is the macros' leakage
+(8 x 0.129 mW) that the views no longer carry. The workload core that books
+write-buffer space at issue (design review SR-02) keeps the lanes busier and
+adds 1.2 mW. The sign-off's macro figure is 12.28 mW: the
 specified 8 x 1.5 mW and 0.28 mW of switching on the nets that the macros
 drive. The first whole sign-off of L8 failed only ``record`` (power 26.09 mW
 against the recorded 27.44 mW); the power figure was recorded again with
@@ -214,5 +217,34 @@ check run (``signoff run ... --only ir``):
      - 0.67%
      - passes
 
-The worst point at 10.8 um sat over lane 3. Without the lanes' power in the
+The lanes' power in this study is that of run L8 with the workload core
+before it reserved at issue (26.1 mW a lane); the closing run's 27.3 mW a
+lane reads 0.72% at 5.4 um. The worst point at 10.8 um sat over lane 3. Without the lanes' power in the
 analysis the 10.8 um pitch read 0.42%, which is why the load matters.
+
+Closing run
+-----------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
+120b190 into an empty build folder, with the locked limits compared. It
+rebuilt both levels from synthesis to GDS and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS prf_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS prf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   scan_shift lane: PASS, 4 chains (build/lane/final.v)
+   scan_shift top: PASS, 20 chains (build/top/final.v with build/lane/final.v)
+   FOUR STATE PASS: 80 cycles, control outputs known from clk cycle 8 and axi_clk cycle 8
+   flat_timing final_func_SS: PASS, setup 51.5 ps, hold 32.5 ps, 0 unannotated nets
+   flat_timing final_shift_SS: PASS, setup 4498.1 ps, hold 36.4 ps, 0 unannotated nets
+   flat_timing final_func_FF: PASS, setup 249.1 ps, hold 11.9 ps, 0 unannotated nets
+   flat_timing final_shift_FF: PASS, setup 4713.4 ps, hold 12.5 ps, 0 unannotated nets
+   level_targets: PASS
+
+``record`` is not applicable because the run wrote its figures to
+``runs/signoff.csv``. Its layouts equal the development runs L8 and T12,
+whose slack, area and wire figures it repeats. Power differs from those
+runs because they used the bench before the workload core reserved at issue:
+the lane reads 27.3 mW and the top 132.9 mW (115.4 mW of it in the lanes and
+checkpoint macros), with IR drops of 0.58% and 0.72%.
