@@ -1,20 +1,47 @@
 #!/usr/bin/env python3
-"""Equivalence of a level's placed netlist with its RTL, in functional mode.
+"""Equivalence of a level's netlist with its RTL, in functional mode.
 
-The reference comes from gatesyn ref and the proof from eqcheck. The scan
-outputs leave both sides, and scan_en is held at 0, so the scan chains are
-outside the claim; the shift simulation covers them.
+The reference comes from gatesyn ref and the proof from eqcheck. scan_en is
+held at 0, and where the chains are stitched the scan outputs leave both
+sides, so the scan chains are outside the claim; the shift simulation covers
+them. The lane is proved on its placed netlist. The top, and each ECO revision
+of it given by --rtl, --netlist, --hints and --work, is proved on its
+synthesized netlist, with the lanes and macros compared at their pins.
 """
 
 import argparse
 import glob
+import json
 import os
 import re
 import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-LEVELS = {"lane": ("prf_lane", ["fakeregfile_64x64"])}
+LEVELS = {
+    "lane": {
+        "design": "prf_lane",
+        "macros": ["fakeregfile_64x64"],
+        "boxes": [],
+        "netlist": "build/lane/place.v",
+        "hints": "build/lane/synth/stages",
+        "work": "build/lane/equivalence",
+        "clocks": ["clk"],
+        "resets": ["rst_n"],
+        "scan_stitched": True,
+    },
+    "top": {
+        "design": "prf_top",
+        "macros": ["fakeram7_64x256"],
+        "boxes": ["prf_lane"],
+        "netlist": "build/top/synth/prf_top.v",
+        "hints": "build/top/synth/stages",
+        "work": "build/top/equivalence",
+        "clocks": ["clk", "axi_clk"],
+        "resets": ["rst_n", "axi_rst_n"],
+        "scan_stitched": False,
+    },
+}
 VTS = ["LVT", "RVT", "SLVT"]
 WALL_SECONDS = 1800
 
@@ -46,34 +73,70 @@ def without_port(netlist, port):
     return netlist
 
 
+def verdict_of(report):
+    """The verdict that eqcheck wrote and its first difference, or a word
+    for their absence."""
+    if not os.path.exists(report):
+        return "NO_REPORT", None
+    with open(report) as handle:
+        result = json.load(handle)
+    verdict = str(result.get("verdict", "NO_VERDICT")).replace(" ", "_")
+    differences = (result.get("comparison") or {}).get("differences") or []
+    if not differences:
+        return verdict, None
+    first = differences[0]
+    return verdict, f"{first.get('golden')} in frame {first.get('frames')}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--rtl", nargs="+", help="sources in place of rtl/*.sv")
+    parser.add_argument("--netlist", help="netlist in place of the level's own")
+    parser.add_argument("--hints", help="synthesis stages of that netlist")
+    parser.add_argument("--work", help="folder of the check in place of the level's own")
+    parser.add_argument("--threads", type=int, default=8)
     arguments = parser.parse_args()
-    level = arguments.level
-    design, macros = LEVELS[level]
-    work = os.path.realpath(os.path.join(ROOT, "build", level, "equivalence"))
+    level = LEVELS[arguments.level]
+    design = level["design"]
+    macros = level["macros"]
+    work = os.path.realpath(os.path.join(ROOT, arguments.work or level["work"]))
     inputs = os.path.join(work, "in")
     os.makedirs(inputs, exist_ok=True)
 
-    # Reference from the RTL, without the scan outputs
+    # A stale report must not stand for this run
+    report = os.path.join(work, "report.json")
+    if os.path.exists(report):
+        os.remove(report)
+
+    # Reference from the RTL, without the scan outputs where the netlist has
+    # its chains stitched
     libs = cell_libs() + [os.path.join(ROOT, "build/views", f"{macro}.lib") for macro in macros]
     rtl = [os.path.abspath(path) for path in arguments.rtl or sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))]
     rtl = [path for path in rtl if path.endswith("_pkg.sv")] + [path for path in rtl if not path.endswith("_pkg.sv")]
     rtl = [path for path in rtl if os.path.splitext(os.path.basename(path))[0] not in macros]
-    command = ["gatesyn", "ref", "--top", design, "--remove-port", "scan_out", "-o", "in/ref.v"]
+    command = ["gatesyn", "ref", "--top", design, "-o", "in/ref.v"]
+    if level["scan_stitched"]:
+        command += ["--remove-port", "scan_out"]
+    for box in level["boxes"]:
+        command += ["--blackbox", box]
     for lib in libs:
         command += ["--lib", lib]
     subprocess.run(command + rtl, cwd=work, check=True)
 
-    # Placed netlist, without the scan outputs
-    with open(os.path.join(ROOT, "build", level, "place.v")) as handle:
+    # Netlist, without the scan outputs where its chains are stitched
+    with open(os.path.join(ROOT, arguments.netlist or level["netlist"])) as handle:
         netlist = handle.read()
+    if level["scan_stitched"]:
+        netlist = without_port(netlist, "scan_out")
     with open(os.path.join(inputs, "net.v"), "w") as handle:
-        handle.write(without_port(netlist, "scan_out"))
+        handle.write(netlist)
 
-    stages = os.path.realpath(os.path.join(ROOT, "build", level, "synth", "stages"))
+    stages = os.path.realpath(os.path.join(ROOT, arguments.hints or level["hints"]))
+    if not os.path.isdir(stages):
+        sys.exit(f"no synthesis stages in {stages}")
+    clocks = level["clocks"]
+    resets = ", ".join(f"{reset}: 0" for reset in level["resets"])
     job = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -85,13 +148,19 @@ def main():
         "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
-        "clock: [clk]",
+        "clock: [" + ", ".join(clocks) + "]",
+    ]
+    # With more than one clock eqcheck gives no answer under its pulse rule,
+    # so the rule is off and glitches on clocks and resets go unchecked here
+    if len(clocks) > 1:
+        job.append("control_rule: off")
+    job += [
         "constants: {scan_en: 0}",
-        "reset: {rst_n: 0}",
+        "reset: {" + resets + "}",
         "reset_cycles: 2",
         f"hints: ['{stages}']",
         f"budget_wall_s: {WALL_SECONDS}",
-        "threads: 8",
+        f"threads: {arguments.threads}",
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
@@ -100,7 +169,10 @@ def main():
 
     # Only exit 0 is a proof
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
-    print(f"equivalence of {design}: exit {result.returncode}")
+    verdict, difference = verdict_of(report)
+    if difference:
+        print(f"first difference: {difference}")
+    print(f"equivalence of {design}: {verdict}, exit {result.returncode}")
     sys.exit(result.returncode)
 
 
