@@ -1,0 +1,78 @@
+include = "signoff/prf_top.limits.toml"
+design = "designs/prf_top_eco2.json"
+patience = 3
+related_clocks = [["clk", "axi_clk"]]
+
+[vars]
+abstract = "build/abstract"
+
+[files]
+synth = "build/eco2/synth/prf_top.v"
+def = "build/eco2/final.def"
+gds = "build/eco2/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+lib = { slow = "build/views/fakeram7_64x256.lib", typical = "build/views/fakeram7_64x256.lib", fast = "build/views/fakeram7_64x256.lib" }
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "prf_lane"
+lef = "$abstract/prf_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "$abstract/prf_lane_SS.lib", typical = "$abstract/prf_lane_TT.lib", fast = "$abstract/prf_lane_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prf_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "pins asserted asynchronously; both edges pass through a two-flop synchronizer in their own domain"
+
+
+# Unread AXI4-Lite inputs
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "accesses are whole 32-bit words, so address bits 1:0 are not decoded, and no register is wider than 16 bits, so the upper data bits and their strobes have nothing to write"
+
+# The ECO runs on the routed base: the lanes, macros, pins, outline and
+# every base cell keep their places, but for the base cells that the ECO
+# itself removes or moves, listed here from build/eco2/final/changes.txt
+[frozen]
+start = "build/top/final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+except = [
+  "_31575_", "_31576_", "_31577_", "_31578_", "_31583_", "_31584_", "_31673_", "_31674_",
+  "_31675_", "_31676_", "_31677_", "_31678_", "_31679_", "_31681_", "_31682_", "_31683_",
+  "_31684_", "_31685_", "_31690_", "rebuffer15124", "rebuffer16330", "rebuffer5840",
+  "rebuffer5842", "rebuffer5846", "rebuffer5847", "rebuffer5849", "rebuffer5860", "rebuffer5863",
+  "rebuffer5864", "rebuffer5866", "rebuffer5869", "_31565_", "_31566_", "_31702_", "_31703_",
+  "_32397_"
+]
+reason = "the ECO removes the base gates of the grant condition that it leaves without a load, with the buffers that fed only them, and the placer moves the base gates that timing repair resized"
+
+# The ECO's own budget: at most 300 cells added or moved against the base
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 300
