@@ -3,6 +3,7 @@
 
 include tools/tools.mk
 include eco/eco.mk
+include eco/bench.mk
 include flow/eco.mk
 include flow/handoff.mk
 
