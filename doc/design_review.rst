@@ -188,7 +188,9 @@ has not run yet.
      - function
      - Settled in the specification: saturating count, higher count first,
        ports at count 2 in port order and reverse order on alternate cycles.
-       At most 5 losses in a row. The ECO is not built yet.
+       At most 5 losses in a row. Built as ``eco/eco1``.
      - reference model self-test and ``--eco1-bound`` search (run, and both
-       fail with ``--eco1-port-order``); ECO 1 bench and sign-off runs
-       (planned)
+       fail with ``--eco1-port-order``); ``+test=eco1`` on the patched RTL
+       (eight ports on one bank, bounds of 5 and 3 asserted), which fails on
+       the frozen RTL (``make bench-eco-fails``: port 6 loses 4 times in a
+       row); ECO 1's sign-off is open (``runs/eco.rst``)

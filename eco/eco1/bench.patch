@@ -20,7 +20,7 @@
    endtask
  
    // Expected operands of the reads of port cycle n, in cycle n+4
-@@ -3574,6 +3578,249 @@
+@@ -3574,6 +3578,253 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -257,8 +257,12 @@
 +
 +    $display("read ports' longest losses in a row: %0d %0d %0d %0d %0d %0d %0d %0d", loss_longest[0], loss_longest[1],
 +             loss_longest[2], loss_longest[3], loss_longest[4], loss_longest[5], loss_longest[6], loss_longest[7]);
-+    if (loss_longest[7] < 2 || loss_longest[4] < 3) begin
-+      fail("bench: the read traffic gave too little contention");
++    // The traffic must reach the worst case of every port
++    for (int p = 0; p < count_8; p++) begin
++      if (loss_longest[p] != loss_bound(p)) begin
++        fail($sformatf("bench: read port %0d lost at most %0d times in a row, not the %0d of its worst case", p, loss_longest[p],
++                       loss_bound(p)));
++      end
 +    end
 +    gen_ren = 0;
 +    gen_wb = 0;
@@ -270,7 +274,7 @@
    // Main
  
    initial begin
-@@ -3703,6 +3950,7 @@
+@@ -3703,6 +3954,7 @@
        "reset_core": test_reset(0);
        "reset_axi": test_reset(1);
        "reset_both": test_reset(2);
