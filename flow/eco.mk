@@ -1,16 +1,29 @@
 # ECO layout: each ECO as a script on the routed base top database, and its hand-off
 
-.PHONY: patch-eco1 patch-eco2 final-eco1 final-eco2 gds-eco1 gds-eco2 eco1 eco2
+.PHONY: patch-eco1 patch-eco2 final-eco1 final-eco2 gds-eco1 gds-eco2 eco1 eco2 eq-layout-eco1 eq-layout-eco2 eq-layout-fails
 
 # Liberty for the patch's simulation, one threshold voltage: the functions
 # are the same in every flavour
 ECO_LIBERTY = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   $(foreach group,INVBUF_RVT_SS_nldm_220122 AO_RVT_SS_nldm_211120 OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120,$(KIT_LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
 
-# Patch: the changed cones of the ECO netlist against the base netlist and
-# the routed base database
-eco_patch = $(call logged,python3 flow/eco_diff.py --base build/top/synth/prf_top.v --eco build/$(1)/synth/prf_top.v \
-  --layout build/top/final.v --liberty $(ECO_LIBERTY) --prefix $(1) --out build/$(1)/patch.txt,build/$(1)/patch.log)
+# Liberty of every cell that the routed base holds, the macros and the lane
+# view, for the register-by-register proofs
+ECO_PROOF_LIBERTY = $(foreach vt,LVT RVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(foreach group,AO OA SIMPLE,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+  build/views/fakeram7_64x256.lib build/abstract/prf_lane_SS.lib
+
+# Patch: the changed cones of the ECO netlist against the netlist of the
+# routed base database, proved register by register before the layout
+eco_patch = $(call logged,python3 flow/eco_diff.py --base build/top/final.v --eco build/$(1)/synth/prf_top.v \
+  --layout build/top/final.v --liberty $(ECO_LIBERTY) --proof-liberty $(ECO_PROOF_LIBERTY) --threads 4 \
+  --prefix $(1) --out build/$(1)/patch.txt,build/$(1)/patch.log)
+
+# Proof of the routed ECO netlist against the ECO's synthesized netlist,
+# register by register: the layout added nothing that changes a function
+eco_layout_proof = python3 flow/eco_diff.py --prove-only --eco build/$(1)/synth/prf_top.v --base build/$(1)/final.v \
+  --proof-liberty $(ECO_PROOF_LIBERTY) --threads 4 --out build/$(1)/layout_proof/none
 
 # Layout ECO on the routed base, to the final database, DEF, netlist and SPEF
 eco_layout = $(call logged,ECO=$(1) SPEF_CORNERS="$(VIEW_CORNERS)" $(REPAIR_CORNERS) LEVEL=top $(LAYOUT) flow/top/eco.tcl,build/$(1)/final.log)
@@ -25,10 +38,10 @@ ECO_BASE = build/top/synth/prf_top.v build/top/final.odb build/top/final.v build
   $(foreach corner,$(VIEW_CORNERS),build/top/final_$(corner).spef)
 
 patch-eco1: synth-eco1 final-top
-	$(STAMP) build/eco1/stamps/patch build/eco1/synth/prf_top.v $(ECO_BASE) flow/eco_diff.py -- '$(call eco_patch,eco1)'
+	$(STAMP) build/eco1/stamps/patch build/eco1/synth/prf_top.v $(ECO_BASE) flow/eco_diff.py tools/equivalence.py -- '$(call eco_patch,eco1)'
 
 patch-eco2: synth-eco2 final-top
-	$(STAMP) build/eco2/stamps/patch build/eco2/synth/prf_top.v $(ECO_BASE) flow/eco_diff.py -- '$(call eco_patch,eco2)'
+	$(STAMP) build/eco2/stamps/patch build/eco2/synth/prf_top.v $(ECO_BASE) flow/eco_diff.py tools/equivalence.py -- '$(call eco_patch,eco2)'
 
 final-eco1: patch-eco1
 	$(STAMP) build/eco1/stamps/final build/eco1/patch.txt $(ECO_BASE) $(FLOW_COMMON) flow/top/eco.tcl \
@@ -44,7 +57,53 @@ gds-eco1: final-eco1 gds-lane
 gds-eco2: final-eco2 gds-lane
 	$(STAMP) build/eco2/stamps/gds build/eco2/final.def build/lane/final.gds flow/merge_gds.py -- '$(call eco_gds,eco2)'
 
+eq-layout-eco1 eq-layout-eco2: eq-layout-eco%: final-eco%
+	$(call eco_layout_proof,eco$*)
+
+# The proof must find the routed base unequal to each ECO netlist
+eq-layout-fails: final-top synth-eco1 synth-eco2
+	! python3 flow/eco_diff.py --prove-only --eco build/eco1/synth/prf_top.v --base build/top/final.v \
+	  --proof-liberty $(ECO_PROOF_LIBERTY) --threads 4 --out build/eco1/base_proof/none > build/eco1/base_proof.log 2>&1
+	grep '^eco_diff: proof layout: [1-9][0-9]* registers' build/eco1/base_proof.log
+	! python3 flow/eco_diff.py --prove-only --eco build/eco2/synth/prf_top.v --base build/top/final.v \
+	  --proof-liberty $(ECO_PROOF_LIBERTY) --threads 4 --out build/eco2/base_proof/none > build/eco2/base_proof.log 2>&1
+	grep '^eco_diff: proof layout: [1-9][0-9]* registers' build/eco2/base_proof.log
+
 # Hand-off: netlist, SPEF by corner, GDS and the lengthened scan chains
 eco1 eco2: eco%: gds-eco%
 	ls -l $(foreach corner,$(VIEW_CORNERS),build/$@/final_$(corner).spef) build/$@/final.v build/$@/final.gds \
 	  build/$@/scan/chains.txt
+
+# Own checks of each ECO revision, as of the base: scan shift through every
+# chain with the lengthened one, the four-state run of the patched RTL and of
+# its synthesized netlist, flat timing with the four lanes in both modes at
+# SS and FF, and the level targets. Each group runs even when one fails.
+.PHONY: own-checks-eco1 own-checks-eco2
+
+own-checks-eco1 own-checks-eco2: own-checks-eco%:
+	$(MAKE) --no-print-directory -k own-scan-eco$* own-four-state-eco$* own-flat-eco$* own-targets-eco$*
+
+own-scan-eco%:
+	python3 scripts/scan_shift.py --level top --stage final --netlist build/eco$*/final.v \
+	  --chains build/eco$*/scan/chains.txt --out build/own/eco$*/scan
+
+own-four-state-eco%:
+	python3 scripts/four_state.py --rtl-dir build/eco$*/src/rtl --out build/own/eco$*/four_state
+	python3 scripts/four_state.py --netlist --top-netlist build/eco$*/synth/prf_top.v --out build/own/eco$*/four_state_netlist
+
+own-flat-eco%:
+	mkdir -p build/own/eco$*/flat
+	failures=0; \
+	for run in $(FLAT_RUNS); do \
+	  log=build/own/eco$*/flat/$$run.log; \
+	  MODE=$${run%_*} CORNER=$${run#*_} STAGE=final TOP_NETLIST=build/eco$*/final.v \
+	    TOP_SPEF=build/eco$*/final_$${run#*_}.spef OUT=build/own/eco$*/flat \
+	    $(FLAT_TIMING) > $$log 2>&1 || failures=$$((failures + 1)); \
+	  grep -h '^flat_timing' $$log || tail -n 20 $$log; \
+	done; \
+	test $$failures -eq 0
+
+own-targets-eco%:
+	python3 scripts/level_targets.py --level top --stage final --def build/eco$*/final.def \
+	  --clock build/own/eco$*/flat/clock_final_SS.txt --clock build/own/eco$*/flat/clock_final_FF.txt \
+	  --out build/own/eco$*/targets

@@ -13,6 +13,8 @@ function that it needs.
 """
 
 import argparse
+import json
+import subprocess
 import gzip
 import heapq
 import itertools
@@ -23,7 +25,7 @@ import zlib
 from pathlib import Path
 
 # Random patterns simulated at once, one bit each
-PATTERNS = 4096
+PATTERNS = 32768
 MASK = (1 << PATTERNS) - 1
 
 # Leaf biases: draws of random bits taken together by AND or OR
@@ -37,6 +39,9 @@ RARE_LIMIT = 16
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 DRIVE = re.compile(r"x[0-9p]+f?_ASAP7_75t_(R|L|SL)$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
+
+# Scan pins of the routed base's flops: the chains are outside the patch
+SCAN_PINS = ("SI", "SE")
 
 
 def function_name(master):
@@ -101,6 +106,9 @@ def read_liberty(paths):
 
 def compile_function(text, inputs):
     """Liberty function as a Python function of the input values."""
+    if text.strip() in ("0", "1"):
+        # A tie cell: all patterns 0 or all 1
+        return (lambda v: 0) if text.strip() == "0" else (lambda v: MASK)
     expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
     for pin in sorted(inputs, key=len, reverse=True):
         expression = re.sub(rf"\b{pin}\b", f"v['{pin}']", expression)
@@ -172,11 +180,12 @@ class Netlist:
 
     def endpoints(self):
         """Every input pin of a register, clock gate or macro, and every output port."""
-        found = {f"port:{net}": net for net in self.outputs}
+        # Scan outputs and scan pins are the chains', which the patch keeps
+        found = {f"port:{net}": net for net in self.outputs if not net.startswith("scan_out")}
         for name, (master, pins) in self.cells.items():
             if SEQUENTIAL.match(master) or CELL_SUFFIX.sub("", master) not in self.library:
                 for pin, net in pins.items():
-                    if self.driver.get(net) != (name, pin):
+                    if self.driver.get(net) != (name, pin) and not (pin in SCAN_PINS and SEQUENTIAL.match(master)):
                         found[f"pin:{name}:{pin}"] = net
         return found
 
@@ -199,7 +208,11 @@ class Simulation:
         generator = random.Random(zlib.crc32(key.encode()))
         block = PATTERNS // 8
         value = 0
-        for index, (draws, combine) in enumerate(BIASES):
+        # Each leaf takes the biases in an order of its own, so that one
+        # leaf is nearly always 1 where another is nearly always 0
+        order = list(BIASES)
+        generator.shuffle(order)
+        for index, (draws, combine) in enumerate(order):
             bits = generator.getrandbits(block)
             for _ in range(draws - 1):
                 bits = combine(bits, generator.getrandbits(block))
@@ -260,6 +273,10 @@ class Patch:
         self.implemented = {}
         self.new_gates = {}
         self.substituted = {}
+        self.fresh_gates = []
+        self.proven = {}
+        self.distrusted = set()
+        self.changed_keys = set()
 
     def dormant_simulation(self):
         """The ECO netlist with its new registers held where it comes nearest to the base: all at 0,
@@ -458,7 +475,7 @@ class Patch:
         for base_net in sorted(self.substituted):
             substitution = self.substituted[base_net]
             loads = [(name, pin) for name, (master, pins) in self.base.cells.items() for pin, net in pins.items()
-                     if net == base_net and self.base.driver[net] != (name, pin)]
+                     if net == base_net and self.base.driver[net] != (name, pin) and pin not in SCAN_PINS]
             if isinstance(substitution, tuple):
                 # The gate goes in where the base net meets its first load,
                 # behind whatever buffers the base has there
@@ -487,9 +504,31 @@ class Patch:
             name = self.base.gate(net)
             if name is None or (name in self.present and not rare(value)):
                 self.reusable.setdefault(value, net)
+        # An endpoint whose ECO function reads a new register, while its
+        # patched base function reads nothing that the patch drives, takes
+        # its cone even where the random values showed no difference: the
+        # two may differ only where the new registers hold values that they
+        # never reach, which equivalence with registers paired still sees
+        eco_loads = {}
+        for name in self.eco.cells:
+            if self.eco.is_gate(name):
+                for net in self.eco.gate_inputs(name):
+                    eco_loads.setdefault(net, []).append(name)
+        reads_new = set()
+        waiting = [self.eco.cells[name][1]["QN"] for name in self.new_registers]
+        while waiting:
+            net = waiting.pop()
+            if net in reads_new:
+                continue
+            reads_new.add(net)
+            for name in eco_loads.get(net, ()):
+                waiting.extend(output for output in self.eco.cells[name][1].values()
+                               if self.eco.driver.get(output, (None,))[0] == name)
+        patched = downstream | set(self.substituted)
         changed = []
         for key, net in sorted(self.eco.endpoints().items()):
-            if key in self.shared and values[self.shared[key][1]] == self.eco_sim.value[net]:
+            if key in self.shared and values[self.shared[key][1]] == self.eco_sim.value[net] \
+                    and not (net in reads_new and self.shared[key][1] not in patched):
                 continue
             changed.append(key)
             kind, *where = key.split(":")
@@ -504,7 +543,216 @@ class Patch:
                 self.records.append(f"clock {database_name(name)} {self.reference(self.eco, net)}")
             else:
                 self.records.append(f"rewire {database_name(name)} {pin} {self.implement(net)}")
+        self.changed_keys = set(changed)
         return changed
+
+
+    # Fresh cones: a copy of an endpoint's whole ECO cone that reads only
+    # registers, ports and macro pins, correct whatever the base nets hold
+
+    def fresh(self, net, made):
+        if net in made:
+            return made[net]
+        if net in self.proven:
+            reference = self.proven[net]
+        elif net not in self.distrusted:
+            reference = self.implement(net)
+        elif self.eco.gate(net) is None:
+            reference = self.reference(self.eco, net)
+        else:
+            name, pin = self.eco.driver[net]
+            master, pins = self.eco.cells[name]
+            sources = [(input_pin, self.fresh(pins[input_pin], made)) for input_pin in self.eco.cell(name)[0]["inputs"]]
+            cell = f"{self.prefix}_fresh_{len(self.fresh_gates) + 1}"
+            self.fresh_gates.append(cell)
+            self.records.append(f"cell {cell} {master}")
+            for input_pin, source in sources:
+                self.records.append(f"connect {cell} {input_pin} {source}")
+            reference = f"pin:{cell}:{pin}"
+        made[net] = reference
+        return reference
+
+    def cone(self, net):
+        """Gate outputs of the ECO netlist in the cone of a net."""
+        nets, waiting = set(), [net]
+        while waiting:
+            net = waiting.pop()
+            name = self.eco.gate(net)
+            if name is None or net in nets:
+                continue
+            nets.add(net)
+            waiting.extend(self.eco.gate_inputs(name))
+        return nets
+
+    def refresh(self, registers, ports, cells):
+        """Endpoints that the proof found wrong take fresh cones. A fresh
+        cone may also read the net at any endpoint that the proof found
+        right, in the patched netlist: that net is proved to have the
+        function of the ECO net at the same endpoint."""
+        made = {}
+        endpoints = self.eco.endpoints()
+        drivers = {}
+        for name, (master, pins) in cells.items():
+            outputs = self.base.library.get(CELL_SUFFIX.sub("", master), {}).get("outputs", {})
+            for pin, net in pins.items():
+                if pin in outputs:
+                    drivers[net] = f"pin:{database_name(name)}:{pin}"
+        self.proven = {}
+        for key, net in endpoints.items():
+            kind, *where = key.split(":")
+            if kind != "pin" or where[0] in registers or where[0] not in cells or self.eco.gate(net) is None:
+                continue
+            patched_net = cells[where[0]][1].get(where[1])
+            if patched_net in drivers:
+                self.proven.setdefault(net, drivers[patched_net])
+        for key, net in sorted(endpoints.items()):
+            kind, *where = key.split(":")
+            if kind == "port" and where[0] in ports:
+                self.records.append(f"port {where[0]} {self.fresh(net, made)}")
+            elif kind == "pin" and where[0] in registers and where[1] != "CLK":
+                name, pin = where
+                verb = "connect" if name in self.new_registers else "rewire"
+                self.records.append(f"{verb} {database_name(name)} {pin} {self.fresh(net, made)}")
+        return len(made)
+
+
+# Proof of a patch: the records applied to the routed base's netlist, and
+# that netlist compared with the ECO netlist register by register
+
+def apply_records(base, records):
+    """Instances of the base netlist with the records applied, and assignments of output ports."""
+    cells = {name: (master, dict(pins)) for name, (master, pins) in base.cells.items() if pins}
+    assigns = {}
+
+    def plain(name):
+        return name.replace("\\[", "[").replace("\\]", "]")
+
+    def net_of(reference):
+        kind, *where = reference.split(":")
+        if kind == "port":
+            return where[0]
+        name, pin = plain(where[0]), where[1]
+        if name not in cells:
+            raise SystemExit(f"eco_diff: the patch reads {reference}, which is not there")
+        return cells[name][1].setdefault(pin, f"{name}_{pin}".replace("[", "_").replace("]", "_").replace(".", "_").replace("$", "_"))
+
+    for line in records:
+        kind, *arguments = line.split(" ")
+        if kind in ("cell", "flop"):
+            cells[plain(arguments[0])] = (arguments[1], {})
+            if kind == "flop":
+                cells[plain(arguments[0])][1]["CLK"] = net_of(arguments[2])
+        elif kind in ("connect", "rewire"):
+            name, pin, reference = arguments
+            cells[plain(name)][1][pin] = net_of(reference)
+        elif kind == "insert":
+            name, pin, load, load_pin = arguments
+            cells[plain(name)][1][pin] = cells[plain(load)][1][load_pin]
+            cells[plain(load)][1][load_pin] = net_of(f"pin:{name}:Y")
+        elif kind == "drive":
+            old, new = net_of(arguments[0]), net_of(arguments[1])
+            driver = plain(arguments[0].split(":")[1]), arguments[0].split(":")[2]
+            for name, (master, pins) in cells.items():
+                for pin, net in pins.items():
+                    if net == old and (name, pin) != driver:
+                        pins[pin] = new
+            if old in base.outputs:
+                assigns[old] = new
+        elif kind == "port":
+            assigns[arguments[0]] = net_of(arguments[1])
+        elif kind == "remove":
+            del cells[plain(arguments[0])]
+        else:
+            raise SystemExit(f"eco_diff: unknown record {kind}")
+    return cells, assigns
+
+
+def identifier(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+def write_netlist(path, base_path, cells, assigns, outputs):
+    """A Verilog netlist: the base's header and declarations, then every instance."""
+    text = Path(base_path).read_text()
+    instance = re.compile(r"^\s*(?!module\b|input\b|output\b|wire\b|inout\b|assign\b)\w+\s+(\\\S+|[\w$]+)\s*\(", re.M)
+    header = [text[:instance.search(text).start()].rstrip("\n")]
+    declared = set(re.findall(r"^\s*(?:wire|input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", text, re.M))
+    used = {net for _, pins in cells.values() for net in pins.values()}
+    with open(path, "w") as handle:
+        handle.write("\n".join(header) + "\n")
+        for net in sorted(used):
+            if net not in declared and "[" not in net and "'" not in net and not net.startswith("\\"):
+                handle.write(f" wire {net};\n")
+        for name, (master, pins) in cells.items():
+            buses = {}
+            for pin, net in pins.items():
+                net = f"{net} " if net.startswith("\\") else net
+                match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+                if match:
+                    buses.setdefault(match.group(1), {})[int(match.group(2))] = net
+                else:
+                    buses[pin] = net
+            connections = []
+            for pin, net in buses.items():
+                if isinstance(net, dict):
+                    bits = [net[bit] for bit in sorted(net, reverse=True)]
+                    net = "{" + ", ".join(bits) + "}"
+                connections.append(f".{pin}({net})")
+            handle.write(f" {master} {identifier(name)}({', '.join(connections)});\n")
+        for port, net in sorted(assigns.items()):
+            net = f"{net} " if net.startswith("\\") else net
+            handle.write(f" assign {port} = {net};\n")
+        handle.write("endmodule\n")
+
+
+def prove(work, eco_path, patched_path, liberty, threads):
+    """Register by register proof of the patched netlist against the ECO netlist: the
+    registers and output ports that differ, or an error for want of an answer."""
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tools"))
+    from equivalence import without_port
+    work = Path(work).resolve()
+    (work / "in").mkdir(parents=True, exist_ok=True)
+    for source, name in ((eco_path, "golden.v"), (patched_path, "candidate.v")):
+        (work / "in" / name).write_text(without_port(Path(source).read_text(), "scan_out"))
+    report = work / "report.json"
+    if report.exists():
+        report.unlink()
+    job = [
+        "input_paths: [in/golden.v, in/candidate.v]",
+        "verilog_design1_top: prf_top",
+        "verilog_design2_top: prf_top",
+        "liberty_files: [" + ", ".join(f"'{Path(lib).resolve()}'" for lib in liberty) + "]",
+        "ignored_cells: [TAPCELL_ASAP7_75t_L]",
+        "registers: paired",
+        "clock: [clk, axi_clk]",
+        # Two clocks: eqcheck gives no answer under its pulse rule
+        "control_rule: off",
+        "constants: {scan_en: 0}",
+        f"threads: {threads}",
+        "budget_wall_s: 1800",
+        "max_reported_differences: 4000",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    (work / "job.yaml").write_text("\n".join(job) + "\n")
+    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True)
+    (work / "eqcheck.out").write_text(result.stdout)
+    if result.returncode == 0:
+        return set(), set()
+    if result.returncode != 1 or not report.exists():
+        raise SystemExit(f"eco_diff: the proof gave no answer (eqcheck exit {result.returncode}, {work})")
+    differences = (json.loads(report.read_text()).get("comparison") or {}).get("differences") or []
+    registers, ports = set(), set()
+    for difference in differences:
+        point = str(difference.get("golden"))
+        if point.endswith(":data"):
+            registers.add(point[:-len(":data")])
+        else:
+            ports.add(point)
+    if not differences:
+        raise SystemExit(f"eco_diff: the proof found a difference but named none ({work})")
+    return registers, ports
 
 
 def present_instances(path):
@@ -521,21 +769,86 @@ def present_instances(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--base", required=True, help="the base revision's synthesized netlist")
+    parser.add_argument("--base", required=True, help="the netlist of the routed base database (with --prove-only, the netlist to prove)")
     parser.add_argument("--eco", required=True, help="the ECO revision's synthesized netlist")
-    parser.add_argument("--layout", required=True, help="netlist written from the routed base database")
-    parser.add_argument("--liberty", nargs="+", required=True, help="standard cell Liberty, one threshold voltage")
-    parser.add_argument("--prefix", required=True, help="name prefix of new cells")
+    parser.add_argument("--layout", help="netlist written from the routed base database")
+    parser.add_argument("--liberty", nargs="+", help="standard cell Liberty, one threshold voltage")
+    parser.add_argument("--prefix", help="name prefix of new cells")
     parser.add_argument("--out", required=True, help="patch file")
+    parser.add_argument("--proof-liberty", nargs="+", help="Liberty of every cell of the routed base, for the proof")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--prove-only", action="store_true",
+                        help="prove the --base netlist against the --eco netlist register by register, and patch nothing")
     arguments = parser.parse_args()
+    if arguments.prove_only:
+        registers, ports = prove(Path(arguments.out).parent, arguments.eco, arguments.base,
+                                 arguments.proof_liberty, arguments.threads)
+        print(f"eco_diff: proof layout: {len(registers)} registers and {len(ports)} ports differ")
+        for point in sorted(registers | ports):
+            print(f"eco_diff: differs: {point}")
+        sys.exit(1 if registers or ports else 0)
+    for name in ("layout", "liberty", "prefix", "proof_liberty"):
+        if getattr(arguments, name) is None:
+            parser.error(f"--{name.replace('_', '-')} is required to make a patch")
 
     library = read_liberty([Path(path) for path in arguments.liberty])
     patch = Patch(Netlist(arguments.base, library), Netlist(arguments.eco, library),
                   present_instances(arguments.layout), arguments.prefix)
     changed = patch.build()
 
+    # Proof, and fresh cones for whatever it finds wrong, then proof again
+    proof_liberty = arguments.proof_liberty or arguments.liberty
+    work = Path(arguments.out).parent / "proof"
+    def attempt(name):
+        cells, assigns = apply_records(patch.base, patch.records)
+        work.mkdir(parents=True, exist_ok=True)
+        patched = work / f"patched_{name}.v"
+        write_netlist(patched, arguments.base, cells, assigns, patch.base.outputs)
+        registers, ports = prove(work / f"attempt_{name}", arguments.eco, patched, proof_liberty, arguments.threads)
+        print(f"eco_diff: proof {name}: {len(registers)} registers and {len(ports)} ports differ")
+        return cells, registers, ports
+
+    cells, registers, ports = attempt("patch")
+    new_gates_before = len(patch.new_gates)
+    if registers or ports:
+        # The endpoints found wrong take fresh cones. A fresh cone may read
+        # the patch's own nets that also feed right endpoints, but not all of
+        # them can be right: the search finds how many of them, nearest the
+        # endpoints first, must be copied as well, so that the proof holds
+        records = list(patch.records)
+        implemented, new_gates = dict(patch.implemented), dict(patch.new_gates)
+        wrong = set()
+        for key, net in patch.eco.endpoints().items():
+            kind, *where = key.split(":")
+            if (kind == "port" and where[0] in ports) or (kind == "pin" and where[0] in registers):
+                wrong |= patch.cone(net)
+        doubtful = sorted(wrong, key=lambda net: (-patch.eco_sim.level[net], net))
+
+        def fresh_with(count):
+            patch.records = list(records)
+            patch.implemented, patch.new_gates = dict(implemented), dict(new_gates)
+            patch.fresh_gates = []
+            patch.distrusted = set(doubtful[:count])
+            patch.refresh(registers, ports, cells)
+            _, still_registers, still_ports = attempt(f"fresh_{count}")
+            return not still_registers and not still_ports
+
+        low, high = -1, len(doubtful)
+        while high - low > 1:
+            middle = (low + high) // 2
+            if fresh_with(middle):
+                high = middle
+            else:
+                low = middle
+        if not fresh_with(high):
+            raise SystemExit("eco_diff: the patch with fresh cones still differs from the ECO netlist")
+        print(f"eco_diff: fresh cones for {', '.join(sorted(registers | ports))}, "
+              f"the {high} of their {len(doubtful)} cone nets nearest them copied: {len(patch.fresh_gates)} gates")
+
     summary = (f"{len(patch.new_registers)} new registers, {len(patch.removed_registers)} removed, "
                f"{len(patch.substituted)} base nets driven anew, {len(patch.new_gates)} new gates, "
+               f"{len(patch.fresh_gates)} gates in fresh cones, "
+               f"{len(patch.new_gates) - new_gates_before} more gates that fresh cones read, "
                f"{len(changed)} endpoints set again")
     with open(arguments.out, "w") as handle:
         handle.write(f"# {summary}\n")

@@ -144,6 +144,10 @@ def main():
     parser.add_argument("--drive", help="file of 'PORT VALUE' lines that replace the idle value of inputs")
     parser.add_argument("--netlist", action="store_true",
                         help="run the synthesized top with the synthesized lane in place of the RTL")
+    parser.add_argument("--rtl-dir", default=os.path.join(ROOT, "rtl"),
+                        help="RTL folder (default rtl/; an ECO revision's patched copy in its place)")
+    parser.add_argument("--top-netlist", default=os.path.join(ROOT, "build", "top", "synth", "prf_top.v"),
+                        help="top netlist for --netlist (default the synthesized top)")
     parser.add_argument("--out", help="work folder (default build/own/four_state or four_state_netlist)")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -160,7 +164,7 @@ def main():
     write_bench(bench, ports, drives)
     sources = [os.path.join(ROOT, "tb", "prf_sim_pkg.sv"), os.path.join(ROOT, "tb", "models", "asap7_icg.sv")]
     if arguments.netlist:
-        netlists = [os.path.join(ROOT, "build", level, "synth", f"prf_{level}.v") for level in ("top", "lane")]
+        netlists = [os.path.abspath(arguments.top_netlist), os.path.join(ROOT, "build", "lane", "synth", "prf_lane.v")]
         for path in netlists:
             if not os.path.exists(path):
                 sys.exit(f"four_state: FAIL, could not run: {path} is missing")
@@ -169,8 +173,9 @@ def main():
         sources += [models, os.path.join(ROOT, "tb", "models", "fakeregfile_64x64.sv"),
                     os.path.join(ROOT, "tb", "models", "fakeram7_64x256.sv")] + netlists
     else:
-        sources = [os.path.join(ROOT, "rtl", "prf_pkg.sv")] + sources + [
-            f"-y {os.path.join(ROOT, 'rtl')}", f"-y {os.path.join(ROOT, 'tb', 'models')}", "+libext+.sv"]
+        rtl = os.path.abspath(arguments.rtl_dir)
+        sources = [os.path.join(rtl, "prf_pkg.sv")] + sources + [
+            f"-y {rtl}", f"-y {os.path.join(ROOT, 'tb', 'models')}", "+libext+.sv"]
     files = os.path.join(out, "files.f")
     with open(files, "w") as handle:
         handle.write("\n".join(sources + [bench]) + "\n")

@@ -163,8 +163,16 @@ proc place_new_cells {places {spread {}}} {
   global place_density
   set locked [lock_base $places]
   if {[llength $spread]} {
-    global_placement -incremental -timing_driven -density $place_density
-    foreach inst $spread {
+    # Timing-driven placement may take out or replace buffers among the new
+    # cells, so they are found again by name afterwards
+    set names [lmap inst $spread {$inst getName}]
+    # Timing-driven weights only: the buffers and sizes that the placer's
+    # own repair would keep count against the ECO's cell budget, and the
+    # repair after routing places what the routed wires need
+    global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
+    foreach name $names {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} continue
       set place [feeds_base $inst $places]
       if {[llength $place]} {
         $inst setLocation {*}$place
