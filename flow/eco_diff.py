@@ -609,7 +609,7 @@ class Patch:
             kind, *where = key.split(":")
             if kind == "port" and where[0] in ports:
                 self.records.append(f"port {where[0]} {self.fresh(net, made)}")
-            elif kind == "pin" and where[0] in registers and where[1] != "CLK":
+            elif kind == "pin" and (where[0] in registers or f"{where[0]}.{where[1]}" in ports) and where[1] != "CLK":
                 name, pin = where
                 verb = "connect" if name in self.new_registers else "rewire"
                 self.records.append(f"{verb} {database_name(name)} {pin} {self.fresh(net, made)}")
@@ -707,7 +707,8 @@ def write_netlist(path, base_path, cells, assigns, outputs):
 
 def prove(work, eco_path, patched_path, liberty, threads):
     """Register by register proof of the patched netlist against the ECO netlist: the
-    registers and output ports that differ, or an error for want of an answer."""
+    registers, and the output ports and macro or lane pins (INSTANCE.PIN), that differ,
+    or an error for want of an answer."""
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tools"))
     from equivalence import without_port
     work = Path(work).resolve()
@@ -820,7 +821,7 @@ def main():
         wrong = set()
         for key, net in patch.eco.endpoints().items():
             kind, *where = key.split(":")
-            if (kind == "port" and where[0] in ports) or (kind == "pin" and where[0] in registers):
+            if (kind == "port" and where[0] in ports) or (kind == "pin" and (where[0] in registers or f"{where[0]}.{where[1]}" in ports)):
                 wrong |= patch.cone(net)
         doubtful = sorted(wrong, key=lambda net: (-patch.eco_sim.level[net], net))
 

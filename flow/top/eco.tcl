@@ -166,10 +166,7 @@ proc place_new_cells {places {spread {}}} {
     # Timing-driven placement may take out or replace buffers among the new
     # cells, so they are found again by name afterwards
     set names [lmap inst $spread {$inst getName}]
-    # Timing-driven weights only: the buffers and sizes that the placer's
-    # own repair would keep count against the ECO's cell budget, and the
-    # repair after routing places what the routed wires need
-    global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
+    global_placement -incremental -timing_driven -density $place_density
     foreach name $names {
       set inst [[ord::get_db_block] findInst $name]
       if {$inst eq "NULL"} continue
@@ -179,7 +176,19 @@ proc place_new_cells {places {spread {}}} {
       }
     }
   }
+  # New cells keep a site free on each side: a cone placed on its fan-in
+  # crowds a few rows, and the router then leaves shorts there
+  set new_insts [lmap inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $places [$inst getName]] || [[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+    set inst
+  }]
+  if {[llength $new_insts]} {
+    set_placement_padding -instances $new_insts -left 1 -right 1
+  }
   detailed_placement
+  if {[llength $new_insts]} {
+    set_placement_padding -instances $new_insts -left 0 -right 0
+  }
   unlock $locked
 }
 
@@ -212,7 +221,38 @@ proc route_changes {places pins} {
   global route_dir
   clear_wires [changed_nets $places $pins]
   global_route -end_incremental
-  detailed_route -output_drc [file join $route_dir drc.rpt] -verbose 1
+  set report [file join $route_dir drc.rpt]
+  detailed_route -output_drc $report -verbose 1
+  # Where violations stay, the nets that they touch lose their wires and
+  # are routed again, twice at most
+  for {set round 1} {$round <= 2} {incr round} {
+    set nets [drc_nets $report]
+    if {![llength $nets]} break
+    puts "route: [llength $nets] nets in violations are routed again (round $round)"
+    global_route -start_incremental
+    clear_wires $nets
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
+  }
+}
+
+# Nets named in the router's violation report
+proc drc_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    foreach word [regexp -all -inline {net:\S+} $line] {
+      set net [[ord::get_db_block] findNet [string range $word 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  close $handle
+  return $nets
 }
 
 # Net on an instance pin, made if the pin has none
