@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Writes the except list of an ECO's [frozen] table from the ECO stage's
 record of changed cells (build/ecoN/final/changes.txt): every base cell that
-the ECO removes, resizes or moves. The list in the configuration stands
+the ECO removes or moves. A cell resized in place keeps its place, which is
+what the table freezes, so it is not listed. The list in the configuration stands
 between the lines 'except = [' and ']' of its [frozen] table; --check only
 compares, and fails when the configuration is out of date."""
 
@@ -21,9 +22,9 @@ def main():
     names = set()
     for line in Path(arguments.changes).read_text().splitlines():
         kind, name = line.split(" ", 1)
-        if kind in ("removed", "resized", "moved"):
+        if kind in ("removed", "moved"):
             names.add(name)
-        elif kind != "added":
+        elif kind not in ("added", "resized"):
             sys.exit(f"frozen_except: unknown line in {arguments.changes}: {line}")
     quoted = [f'"{name}"'.replace("\\", "\\\\") for name in sorted(names)]
     lines, line = [], " "

@@ -62,12 +62,7 @@ reason = "accesses are whole 32-bit words, so address bits 1:0 are not decoded, 
 start = "build/top/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 except = [
-  "_31575_", "_31576_", "_31577_", "_31578_", "_31583_", "_31584_", "_31673_", "_31674_",
-  "_31675_", "_31676_", "_31677_", "_31678_", "_31679_", "_31681_", "_31682_", "_31683_",
-  "_31684_", "_31685_", "_31690_", "rebuffer15124", "rebuffer16330", "rebuffer5840",
-  "rebuffer5842", "rebuffer5846", "rebuffer5847", "rebuffer5849", "rebuffer5860", "rebuffer5863",
-  "rebuffer5864", "rebuffer5866", "rebuffer5869", "_31565_", "_31566_", "_31702_", "_31703_",
-  "_32397_"
+  "_28730_", "_28732_", "_29522_", "_31565_", "_32240_", "rebuffer5853"
 ]
 reason = "the ECO removes the base gates of the grant condition that it leaves without a load, with the buffers that fed only them, and the placer moves the base gates that timing repair resized"
 
