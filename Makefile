@@ -237,8 +237,11 @@ ci-synth-top: views ci-abstract-lane
 ci-early-top: ci-synth-top
 	signoff run signoff/prf_top.toml -D abstract=$(CI_ABSTRACT) --early build/ci/top/synth/prf_top.v --out build/signoff/ci-top-early
 
-signoff: signoff-lane signoff-top
-	$(MAKE) --no-print-directory own-checks
+# Every configuration and every own check, the base and both ECO revisions;
+# each runs even when one before it fails, and make fails if any did
+signoff:
+	$(MAKE) --no-print-directory -k signoff-lane signoff-top signoff-eco1 signoff-eco2 \
+	  own-checks own-checks-eco1 own-checks-eco2
 
 clean:
 	rm -rf build/views build/lane build/top build/abstract build/stamps

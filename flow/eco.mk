@@ -1,6 +1,6 @@
 # ECO layout: each ECO as a script on the routed base top database, and its hand-off
 
-.PHONY: patch-eco1 patch-eco2 final-eco1 final-eco2 gds-eco1 gds-eco2 eco1 eco2 eq-layout-eco1 eq-layout-eco2 eq-layout-fails
+.PHONY: signoff-eco1 signoff-eco2 patch-eco1 patch-eco2 final-eco1 final-eco2 gds-eco1 gds-eco2 eco1 eco2 eq-layout-eco1 eq-layout-eco2 eq-layout-fails
 
 # Liberty for the patch's simulation, one threshold voltage: the functions
 # are the same in every flavour
@@ -108,3 +108,7 @@ own-targets-eco%:
 	python3 scripts/level_targets.py --level top --stage final --def build/eco$*/final.def \
 	  --clock build/own/eco$*/flat/clock_final_SS.txt --clock build/own/eco$*/flat/clock_final_FF.txt \
 	  --out build/own/eco$*/targets
+
+# Whole sign-off of each ECO revision, after its routed proof
+signoff-eco1 signoff-eco2: signoff-eco%: gds-eco% eq-layout-eco%
+	signoff run signoff/prf_top_eco$*.toml $(SIGNOFF_FLAGS)

@@ -440,6 +440,26 @@ class Patch:
                 self.records.append(f"connect {self.new_gates[name]} {input_pin} {source}")
         return f"pin:{self.new_gates[name]}:{pin}"
 
+    def logic_loads(self, net):
+        """Loads of a base net, through the base's buffers: a buffer that also
+        feeds a scan input keeps its net, so the chains stay as they are."""
+        if not hasattr(self, "pin_loads"):
+            self.pin_loads = {}
+            for name, (master, pins) in self.base.cells.items():
+                for pin, load_net in pins.items():
+                    if self.base.driver.get(load_net) != (name, pin):
+                        self.pin_loads.setdefault(load_net, []).append((name, pin))
+        found = []
+        for name, pin in self.pin_loads.get(net, ()):
+            master, pins = self.base.cells[name]
+            if pin in SCAN_PINS and SEQUENTIAL.match(master):
+                continue
+            if re.match(r"^(BUF|HB)", master) and pin == "A" and "Y" in pins:
+                found.extend(self.logic_loads(pins["Y"]))
+            else:
+                found.append((name, pin))
+        return found
+
     def build(self):
         values = self.find_substitutions()
 
@@ -474,8 +494,7 @@ class Patch:
         # substituted register, port or macro output change their input
         for base_net in sorted(self.substituted):
             substitution = self.substituted[base_net]
-            loads = [(name, pin) for name, (master, pins) in self.base.cells.items() for pin, net in pins.items()
-                     if net == base_net and self.base.driver[net] != (name, pin) and pin not in SCAN_PINS]
+            loads = self.logic_loads(base_net)
             if isinstance(substitution, tuple):
                 # The gate goes in where the base net meets its first load,
                 # behind whatever buffers the base has there
