@@ -30,10 +30,13 @@ list and one set of views for the lane.
      - a script on the routed base database (``make gds-eco2``)
 
 Each ECO revision holds its own change and not the other's. The ECOs change
-no port, pin, clock, clock gate or scan chain count; each lengthens one of
-the top's ``clk`` chains by its new flops (``build/eco1/scan/chains.txt``).
-The lane, the macros, the outline and every unchanged cell's place are the
-base's.
+no port, pin, clock, clock gate or scan chain count; their new flops
+lengthen top ``clk`` chains (``build/ecoN/scan/chains.txt``): ECO 1 chain 1
+from 1,404 to 1,420 flops and chain 2 from 1,403 to 1,404, ECO 2 chain 1 to
+1,412. The lane, the macros, the outline and every unchanged cell's place
+are the base's. Neither ECO revision is signed off: each exceeds its budget
+of 300 cells added or moved (``runs/eco.rst``, layouts at commit 0b1ec58).
+Each is proved equal to its patched RTL's netlist register by register.
 
 Views
 -----

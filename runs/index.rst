@@ -141,3 +141,53 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - 41,437
      - 5,128.9 cells, 89,582.1 core
      - :doc:`top-backend`
+   * - eco1-E1
+     - top, ECO 1
+     - 8d95b60
+     - whole sign-off, SIGNOFF FAIL (equiv, rtl: 4 registers differ)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 584 gates and 17 flops in the patch
+     - n/a
+     - :doc:`eco`
+   * - eco1-E2
+     - top, ECO 1
+     - 0b1ec58
+     - final, proved; own checks pass; partial sign-off (all but clocks)
+       unfinished, 24 checks passed
+     - +14.2 (flow)
+     - 0
+     - +2.5 (FF, flow)
+     - n/a
+     - 0 router
+     - 1,290 added, 452 removed
+     - n/a
+     - :doc:`eco`
+   * - eco2-E2
+     - top, ECO 2
+     - 0b1ec58
+     - final, proved; whole sign-off SIGNOFF FAIL (goals, record); own
+       scan check FAIL (chain 1)
+     - +19.2 (flow)
+     - 0
+     - +12.2 (FF, flow)
+     - n/a
+     - 0 router
+     - 467 added, 6 moved
+     - n/a
+     - :doc:`eco`
+   * - eco2-E3
+     - top, ECO 2
+     - e768db6
+     - routed, stopped at extraction (24 faults); patch proved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 38 router
+     - 453 added, 24 moved
+     - n/a
+     - :doc:`eco`

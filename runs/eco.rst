@@ -1,0 +1,255 @@
+Late changes on the routed base
+===============================
+
+Both ECOs run on the routed base top database. On this machine the base was
+rebuilt from committed files (``make gds-top``) and came out as in the
+closing run T12 at commit 120b190: 36,734 cells, setup +49.7 ps at SS and
+hold +12.1 ps at FF in the flow's own timing. Each ECO starts from the frozen
+RTL with its patch under ``eco/`` applied to a copy (``make eco-src-eco1``,
+``eco-src-eco2``), is synthesized with the base's script and settings, and is
+brought into the routed base database by ``flow/top/eco.tcl``. Each ECO
+revision holds only its own change.
+
+Synthesis of the patched RTL alone (equivalence of each synthesized top with
+its own RTL by ``make eq-eco1`` and ``eq-eco2``; the base netlist unequal to
+each ECO's RTL by ``make eq-fails``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Synthesized cells
+     - Registers
+     - New registers
+   * - base
+     - 22,051
+     - 4,296
+     -
+   * - ECO 1
+     - 22,023
+     - 4,313
+     - ``u_read_arb.lost_once[7:0]``, ``lost_twice[7:0]``, ``reverse_order``
+   * - ECO 2
+     - 21,972
+     - 4,304
+     - ``u_alloc.u_free_pool.below_floor[7:0]``
+
+E1: the first patches were wrong (commit 8d95b60, earlier machine)
+------------------------------------------------------------------
+
+The first layout ECOs patched the routed base with gates found by random
+simulation of the base's *synthesized* netlist against the ECO's. ECO 1's
+first whole sign-off (``signoff run signoff/prf_top_eco1.toml`` on that
+commit) failed ``equiv`` and ``rtl``: four registers,
+``u_read_arb.ctl_rd_en[0,1,3,5]``, differed from the patched RTL. On this
+machine the same patches were compared with their ECO netlists register by
+register (eqcheck, registers paired by name, ``scan_en`` held at 0): ECO 1
+differed at those 4 registers, ECO 2 at 87 points (``gnt_tag``,
+``occupancy``, ``youngest``, ``oldest``, ``gnt_valid`` of the allocator).
+
+Diagnosis, from the records and the proofs:
+
+- The base's routed database is not its synthesized netlist: timing repair
+  swapped input pins of gates and rebuilt some of them (``remap*``,
+  ``rebuffer*``). A record such as ``rewire _31578_ A2`` named the right pin
+  of the synthesized gate and the wrong one in the database. ECO 2's 87
+  points came from that.
+- ECO 1's ``ctl_rd_en`` kept the base's logic. It differs from the ECO's
+  only where the loss bits hold ``lost_twice`` without ``lost_once``, a state
+  that the loss registers never reach but that a proof with registers
+  paired must cover. 4,096 random patterns, with every leaf on the same
+  bias in the same block, never produced it.
+
+E2: patches proved before the layout (commit f17ffcb and on)
+------------------------------------------------------------
+
+Fixes, all in ``flow/eco_diff.py``:
+
+- the base of the patch is the routed database's own netlist
+  (``build/top/final.v``), so every record names a pin as it stands there;
+  scan pins and scan outputs are left out of the patch;
+- 32,768 random patterns, each leaf taking the biases in its own order, so
+  that one register is nearly always 1 where another is nearly always 0;
+  with that, the base and ECO ``ctl_rd_en`` differ on 1 to 92 patterns;
+- a proof: the patch is applied to that netlist in Python, written out, and
+  compared register by register with the ECO's synthesized netlist by
+  eqcheck. Endpoints found wrong take fresh copies of their ECO cones. A
+  search finds how many of the cone's nets nearest the endpoints must be
+  copied so that the proof holds; the rest of the cone reads the patch's
+  nets as before. The stage fails if no copy passes;
+- ``make eq-layout-eco1`` and ``eq-layout-eco2`` prove the routed ECO
+  netlist (``build/ecoN/final.v``) against the ECO's synthesized netlist the
+  same way, and ``make eq-layout-fails`` shows the proof failing on the
+  routed base against each ECO netlist (ECO 1: one lane pin differs; ECO 2:
+  no answer, since its new registers have no partner there).
+
+``flow/top/eco.tcl`` also changed: new cells keep a free site on each side
+in detailed placement, and nets left in router violations lose their wires
+and are routed again, up to twice (ECO 2's cone had left 37 and then 134
+shorts at its fan-in, and extraction refused the layout). A run with the
+placer's own repair set to weights only (``-keep_resize_below_overflow 0``)
+left ECO 1 at -519.5 ps of setup at SS, so that repair stays on.
+
+Results of E2, from the flow's own timing (``build/ecoN/final.log``,
+``build/ecoN/final/eco.json``), at commit 0b1ec58:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO 1
+     - ECO 2
+   * - proof of the patch, before layout
+     -
+     - 14 registers wrong, then 0 with fresh cones (69 gates)
+     - 2 registers wrong, then 0 with fresh cones (104 gates)
+   * - proof of the routed netlist (``make eq-layout-ecoN``)
+     -
+     - 0 registers and 0 ports differ
+     - 0 registers and 0 ports differ
+   * - cells in the patch
+     -
+     - 590 gates and 17 flops
+     - 219 gates and 8 flops
+   * - base cells removed (left without a load)
+     -
+     - 452
+     - 0
+   * - repair buffers added (placer, then routed repair)
+     -
+     - 440 and 249
+     - 130 and 111
+   * - cells added and moved (budget 300)
+     -
+     - 1,290 and 0
+     - 467 and 6
+   * - cells resized in place
+     -
+     - 13
+     - 30
+   * - setup at SS, after patch and after repair
+     - +49.7 ps
+     - +27.6, +14.2 ps
+     - -152.8, +19.2 ps
+   * - allocation loop at SS
+     - +51.4 ps
+     - +58.1 ps
+     - +19.2 ps (-152.8 ps before repair)
+   * - hold at SS and FF
+     - +34.7, +12.1 ps
+     - +23.0, +2.5 ps
+     - +34.7, +12.2 ps
+   * - setup at FF
+     - +249.8 ps
+     - +249.5 ps
+     - +249.7 ps
+
+ECO 2 enters the allocation loop through its floor compare: the loop went
+from +51.4 ps in the base to -152.8 ps with the patch routed, and repair on
+the routed database (sizes, threshold swaps and buffers on the nets that the
+ECO changed; ``repair_timing -setup``) brought it to +19.2 ps.
+
+Neither ECO keeps to the 300-cell budget. ECO 1's patch alone is 607 cells:
+the new arbitration order reaches every bank-port select and row address
+register, and the patch copies those cones where no base net has the
+function. ECO 2's patch is 227 cells, but the repair of its long nets (its
+cone reads the free pool's counts and drives registers some 230 um away)
+adds 241 buffers.
+
+Own checks of the ECO revisions (``make own-checks-eco1``,
+``own-checks-eco2``) on the E2 layouts, with the scripts of commit e768db6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ECO 1
+     - ECO 2
+   * - scan shift through every chain
+     - PASS, 20 chains; chain 1 lengthened from 1,404 to 1,420 flops and
+       chain 2 from 1,403 to 1,404
+     - FAIL on the E2 layout: chain 1 (1,412 flops), 131 of 257 bits wrong;
+       the other 19 chains pass (E3 below)
+   * - four-state run, patched RTL and its netlist
+     - PASS and PASS, outputs known from the 8th cycle of each domain
+     - PASS and PASS, outputs known from the 8th cycle of each domain
+   * - flat timing with the four lanes
+     - PASS: func SS setup +18.0 ps, hold +22.9 ps; func FF hold +2.5 ps;
+       shift SS and FF pass
+     - PASS: func SS setup +23.6 ps, hold +32.5 ps; func FF hold +11.9 ps;
+       shift SS and FF pass
+   * - level targets
+     - PASS
+     - PASS
+
+Sign-off runs of the ECO revisions (E2 layouts)
+-----------------------------------------------
+
+ECO 2, whole run (``signoff run signoff/prf_top_eco2.toml``, commit 0b1ec58,
+layout of E2; excerpt in ``runs/signoff-eco2.txt``)::
+
+    SIGNOFF FAIL prf_top_eco2 (not signed off): 29 passed; failed: goals, record; not applicable: antenna, rebuilt, faults
+    FAIL  goals        4 of 5 items passed
+            fail eco_cells_added_or_moved: 473 (at most 300)
+    ERROR record       runs/signoff.csv has no row for prf_top_eco2: run once with --record, and commit it
+
+Every other check passed, among them ``equiv`` and ``rtl`` against the
+patched RTL, ``frozen`` (6 base cells excepted), ``slack`` (setup +21.9 ps,
+hold +10.1 ps), ``clocks``, ``drc``, ``lvs``, ``ir`` and ``levels`` with the
+lane's run. power_mw 133.05. The run was not made with ``--record``, so it
+has no row in ``runs/signoff.csv``.
+
+E3: ECO 2's scan chain (commit e768db6)
+---------------------------------------
+
+ECO 2's own scan check failed on the E2 layout::
+
+    chain  1 clk       1412 flops, inverted 0: FAIL, 131 of 257 bits wrong, no length and polarity fit
+    scan_shift top: FAIL, 1 of 20 chains (build/eco2/final.v with build/lane/final.v)
+
+A trace of chain 1 through ``build/eco2/final.v`` found AND gates of the
+patch between eight flops and their scan inputs. The patch drives the
+``room`` registers' outputs anew through a gate with the floor register, and
+it rewired the first load of each output, which in the routed base is a
+buffer that also feeds the next flop's scan input. Sign-off does not trace
+chains, so the whole run above passed with it. The fix rewires a register
+output at its logic loads, through the base's buffers, and leaves scan
+inputs on their nets. ECO 1's patch came out byte for byte the same with
+the fix, so its layout stands; ECO 2 was built again (E3).
+
+E3 result (worktree at commit e768db6, with its own copy of the build
+folder): the patch again proves equal (2 registers wrong, then 0 with 104
+gates of fresh cones), and the routed flow timing before the last extraction
+was met, with 453 cells added and 24 moved. The layout is not usable: the
+router left violations after each of its two extra rounds (86, 47 and 42
+nets routed again; 38 violations in the last report), and extraction
+refused the layout::
+
+    [ERROR RCX-0577] 24 faults of the layout; no parasitics are kept.
+    Error: eco.tcl, 785 RCX-0577
+
+So at commit e768db6 ``make gds-eco2`` stops at the ECO stage. The new
+rewiring at the logic loads spreads the floor's gates to more places along
+the free pool than E2's did, and the padding of one site and two rounds of
+routing did not clear the crowding there. Not tried yet: placing each new
+gate beside its loads rather than its fan-in, or more routing rounds with
+the neighbours' wires cleared too. ECO 2 has no layout with both a shifting
+scan chain and a clean route.
+
+ECO 1: its whole run on the E2 layout was stopped after four minutes, since
+its frozen table still listed 13 cells that were resized in place (fixed in
+0b1ec58). No whole run of ECO 1 followed in this session. A partial run of
+every check but ``clocks`` (``--only``, ``build/signoff/prf_top_eco1_partial``)
+on the same layout:
+
+The run had not finished when this record was written: its ``constrained``
+check was still running after 90 minutes, and ``exceptions``, ``sdc``,
+``levels``, ``goals`` and ``faults`` had no verdict yet. Excerpt in
+``runs/signoff-eco1-partial.txt``. Its goal would fail on the cell budget
+(1,290 cells added).
+
+Passed: lock, size, structure, coverage, bench, crossings, equiv, design,
+gatesim, frozen (452 removed base cells excepted), placement, grid, macros,
+mutants, rtl, power, parasitics, electrical, slack, corners, lvs, ir,
+routing and drc; not applicable: rebuilt, antenna.
