@@ -711,8 +711,15 @@ ECO 2: cap floor
 A slot of thread ``t`` whose ``occ[t]`` plus earlier grants to ``t`` in the
 cycle is below 40 skips the cap compare. Everything else stays, so a thread
 under 40 can still be refused for lack of a free bank, and the refusal is
-still sticky. The compare against the constant 40 runs beside the cap compare
-and adds one gate to the grant condition inside the allocation loop.
+still sticky. The compare of the occupancy register with 40 less each count
+of earlier grants (0 to 3) works from registers alone, early in the cycle,
+and joins the registered cap room ahead of the slot's choice
+(``room_open[t][n] = room[t][n] | below_floor[t][n]``), which adds one gate
+to the grant condition inside the allocation loop and no register. The
+floor thus reads ``occ[t]`` itself; the registered room is worked out in the
+cycle before from the same count (the occupancy less the releases plus the
+grants), and the two differ only in the cycle after a recount, while
+``ren_busy[t]`` still holds the thread.
 
 Status
 ------

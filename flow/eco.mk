@@ -40,8 +40,23 @@ ECO_BASE = build/top/synth/prf_top.v build/top/final.odb build/top/final.v build
 patch-eco1: synth-eco1 final-top
 	$(STAMP) build/eco1/stamps/patch build/eco1/synth/prf_top.v $(ECO_BASE) flow/eco_diff.py tools/equivalence.py -- '$(call eco_patch,eco1)'
 
-patch-eco2: synth-eco2 final-top
-	$(STAMP) build/eco2/stamps/patch build/eco2/synth/prf_top.v $(ECO_BASE) flow/eco_diff.py tools/equivalence.py -- '$(call eco_patch,eco2)'
+# ECO 2's patch is its own gate module (eco/eco2/floor.sv), cut into the
+# base where eco/eco2/cut.txt says and proved as above: flow/eco_diff.py
+# found no proved patch for it (runs/eco.rst, E4)
+eco_gates_patch = $(call logged,python3 flow/eco_gates.py --base build/top/final.v --gates build/$(1)/gates/$(2).v \
+  --cut eco/$(1)/cut.txt --eco build/$(1)/synth/prf_top.v --liberty $(ECO_LIBERTY) --proof-liberty $(ECO_PROOF_LIBERTY) \
+  --threads 4 --prefix $(1) --out build/$(1)/patch.txt,build/$(1)/patch.log)
+
+.PHONY: gates-eco2
+
+gates-eco2:
+	mkdir -p build/eco2/gates
+	$(STAMP) build/eco2/stamps/gates eco/eco2/floor.sv flow/eco_gates.tcl flow/common/kit.tcl -- \
+	  '$(call logged,gatesyn flow/eco_gates.tcl prf_eco2_floor build/eco2/gates eco/eco2/floor.sv,build/eco2/gates/gates.log)'
+
+patch-eco2: synth-eco2 final-top gates-eco2
+	$(STAMP) build/eco2/stamps/patch build/eco2/synth/prf_top.v build/eco2/gates/prf_eco2_floor.v eco/eco2/cut.txt \
+	  $(ECO_BASE) flow/eco_gates.py flow/eco_diff.py tools/equivalence.py -- '$(call eco_gates_patch,eco2,prf_eco2_floor)'
 
 final-eco1: patch-eco1
 	$(STAMP) build/eco1/stamps/final build/eco1/patch.txt $(ECO_BASE) $(FLOW_COMMON) flow/top/eco.tcl \
@@ -112,3 +127,25 @@ own-targets-eco%:
 # Whole sign-off of each ECO revision, after its routed proof
 signoff-eco1 signoff-eco2: signoff-eco%: gds-eco% eq-layout-eco%
 	signoff run signoff/prf_top_eco$*.toml $(SIGNOFF_FLAGS)
+
+# The gate patch's proof must fail on a wrong gate module: ECO 2's floor at
+# 41 instead of 40
+.PHONY: eco-gates-fails
+
+eco-gates-fails: synth-eco2 final-top
+	mkdir -p build/eco2/gates_wrong build/eco2/wrong
+	sed 's/CAP_FLOOR = 40/CAP_FLOOR = 41/' eco/eco2/floor.sv > build/eco2/gates_wrong/floor_41.sv
+	gatesyn flow/eco_gates.tcl prf_eco2_floor build/eco2/gates_wrong build/eco2/gates_wrong/floor_41.sv > build/eco2/gates_wrong/gates.log 2>&1
+	! python3 flow/eco_gates.py --base build/top/final.v --gates build/eco2/gates_wrong/prf_eco2_floor.v \
+	  --cut eco/eco2/cut.txt --eco build/eco2/synth/prf_top.v --liberty $(ECO_LIBERTY) --proof-liberty $(ECO_PROOF_LIBERTY) \
+	  --threads 4 --prefix eco2 --out build/eco2/wrong/patch.txt > build/eco2/wrong/patch.log 2>&1
+	grep -E '^eco_gates: proof: [1-9][0-9]* registers' build/eco2/wrong/patch.log
+	test ! -e build/eco2/wrong/patch.txt
+
+# Layout pictures of each ECO revision: the whole top, and the patch's region
+.PHONY: picture-eco1 picture-eco2
+
+picture-eco1 picture-eco2: picture-eco%: final-eco%
+	$(STAMP) build/eco$*/stamps/picture build/eco$*/final.def build/eco$*/final/changes.txt flow/eco_picture.tcl \
+	  flow/top.cfg.tcl build/abstract -- \
+	  '$(call logged,QT_QPA_PLATFORM=offscreen ECO=eco$* openroad -no_splash -exit flow/eco_picture.tcl,build/eco$*/picture.log)'

@@ -62,9 +62,12 @@ reason = "accesses are whole 32-bit words, so address bits 1:0 are not decoded, 
 start = "build/top/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 except = [
-  "_28730_", "_28732_", "_29522_", "_31565_", "_32240_", "rebuffer5853"
+  "_39244_", "rebuffer14721", "rebuffer15124", "rebuffer15127", "rebuffer5831", "rebuffer5833",
+  "rebuffer5836", "rebuffer5837", "rebuffer5838", "rebuffer5840", "rebuffer5842", "rebuffer5846",
+  "rebuffer5847", "rebuffer5849", "rebuffer5851", "rebuffer5852", "rebuffer5856", "rebuffer5859",
+  "rebuffer5860", "rebuffer5863", "rebuffer5864", "rebuffer5866", "rebuffer5869"
 ]
-reason = "the ECO removes the base gates of the grant condition that it leaves without a load, with the buffers that fed only them, and the placer moves the base gates that timing repair resized"
+reason = "the ECO's gates take over the allocation loop's loads of the cap room registers, so it removes the base buffers that then drive nothing (22), and the placer moves a base gate that timing repair resized (1)"
 
 # The ECO's own budget: at most 300 cells added or moved against the base
 [[goal]]
