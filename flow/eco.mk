@@ -149,3 +149,13 @@ picture-eco1 picture-eco2: picture-eco%: final-eco%
 	$(STAMP) build/eco$*/stamps/picture build/eco$*/final.def build/eco$*/final/changes.txt flow/eco_picture.tcl \
 	  flow/top.cfg.tcl build/abstract -- \
 	  '$(call logged,QT_QPA_PLATFORM=offscreen ECO=eco$* openroad -no_splash -exit flow/eco_picture.tcl,build/eco$*/picture.log)'
+
+# Size of ECO 1's new arbitration order alone, as a gate module: the
+# estimate behind its cell budget miss (runs/eco.rst, E4)
+.PHONY: eco1-order-estimate
+
+eco1-order-estimate:
+	mkdir -p build/eco1/order_estimate
+	gatesyn flow/eco_gates.tcl prf_eco1_order build/eco1/order_estimate eco/eco1/order_estimate.sv \
+	  > build/eco1/order_estimate/gates.log 2>&1
+	grep -E '^ +[0-9]+ +[0-9.]+ cells$$' build/eco1/order_estimate/cells.rpt

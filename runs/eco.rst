@@ -253,3 +253,94 @@ Passed: lock, size, structure, coverage, bench, crossings, equiv, design,
 gatesim, frozen (452 removed base cells excepted), placement, grid, macros,
 mutants, rtl, power, parasitics, electrical, slack, corners, lvs, ir,
 routing and drc; not applicable: rebuilt, antenna.
+
+E4: ECO 2 as a gate patch without registers (commit d219afd)
+-------------------------------------------------------------
+
+ECO 2's RTL patch changed: the floor no longer has registers of its own.
+``below_floor[t][n]`` compares the occupancy register with 40 less each
+count of earlier grants, from registers alone early in the cycle, and
+``room_open[t][n] = room[t][n] | below_floor[t][n]`` joins it to the
+registered cap room ahead of the slot's choice (``doc/spec.rst``, Late
+changes). With no new flop, no scan chain changes, which removes the cause
+of E2's scan fault and E3's crowding. The ECO bench (``make bench-eco2``,
+13 runs with ``+test=eco2``) passed on the new patch.
+
+``flow/eco_diff.py`` found no proved patch for it: its first patch left 78
+registers of the allocation loop wrong, and every count of fresh cones,
+up to all of the wrong endpoints' cone nets, still left 62 ``bank_rows``
+registers wrong (``build/eco2/patch.log`` of that run). The cause was not
+found; a likely one is a base net that matched an ECO net on all 32,768
+random patterns without being equal to it, which a fresh cone still reads.
+This stays a listed weakness of ``flow/eco_diff.py``.
+
+ECO 2's patch is therefore its own gate module, ``eco/eco2/floor.sv``: it
+reads the inverted outputs of the occupancy and room registers and gives the
+inverted ``room_open``. ``flow/eco_gates.tcl`` synthesizes it with the
+block's cells and rules (29 cells), and ``flow/eco_gates.py`` cuts it into
+the routed base where ``eco/eco2/cut.txt`` says: the allocation loop's loads
+of each room register, through the base's buffers, read the module's output;
+the room registers' scan outputs keep their nets. The patched netlist is
+proved register by register against the ECO netlist before the layout
+(eqcheck, as E2): 0 registers and 0 ports differ. ``make eco-gates-fails``
+shows the same proof failing with a floor of 41 (85 registers differ).
+
+Results of E4, from the flow's own timing (``build/eco2/final.log``,
+``build/eco2/final/eco.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO 2
+   * - cells in the patch
+     -
+     - 29 gates, no flop
+   * - base cells removed (buffers left without a load)
+     -
+     - 22
+   * - cells added and moved (budget 300)
+     -
+     - 140 and 1
+   * - cells resized in place
+     -
+     - 4
+   * - setup at SS, after patch and after repair
+     - +49.7 ps
+     - -8.3, +19.5 ps
+   * - allocation loop at SS
+     - +51.4 ps
+     - +19.5 ps (-8.3 ps before repair)
+   * - hold at SS and FF
+     - +34.7, +12.1 ps
+     - +34.7, +12.1 ps
+   * - setup at FF
+     - +249.8 ps
+     - +249.7 ps
+
+The router left no violation. ``make eq-layout-eco2`` proved the routed
+netlist: 0 registers and 0 ports differ. Own checks (``make
+own-checks-eco2``): scan shift PASS through all 20 chains (unchanged
+lengths); four-state PASS for the patched RTL and its netlist; flat timing
+PASS (func SS setup +21.0 ps, hold +32.5 ps; func FF setup +249.1 ps, hold
++11.9 ps; shift SS and FF pass); level targets PASS.
+
+ECO 1's budget
+--------------
+
+ECO 1 keeps its E2 layout and misses its budget. Its new arbitration order
+alone, as a gate module (``eco/eco1/order_estimate.sv``, ``make
+eco1-order-estimate``), synthesizes to 306 cells with the block's cells and
+rules (314 with a 20 ns clock), before its 17 loss flops, their update, the
+bank-port multiplexers that must serve port 0 second, and any repair. A cut
+such as ECO 2's was looked for in the base netlist by random simulation (a
+scratch script, not committed): base nets that are functions of one port's
+lower-port count, its valid bit, reset and its tag. Driving those nets with
+the ECO's counts put 29 of the 96 arbitration registers right; the rest
+stay wrong because in the base port 0 never loses or comes second, and
+ports 1 to 3 never wait behind two, so the base has no gate that the new
+order could drive for them (its bank-port multiplexers have no term for
+port 0 at an odd bank port). No patch of ECO 1 within 300 cells was found;
+a reuse of the base gates that the patch frees, in place, was thought of and
+not tried. The arbitration rule is the specification's and stays.
