@@ -1,7 +1,8 @@
 # Layout picture of an ECO revision (ECO names it): the whole top, and the
 # region of the patch's own cells (ECO_cell_*, not the repair buffers) with a
-# margin. Writes build/ECO/final.png and build/ECO/final_zoom.png. Cells are
-# not highlighted: selection needs the GUI, which draws no cells offscreen.
+# margin. Writes build/ECO/final.png and build/ECO/final_zoom.png. The patch
+# cells are not highlighted: selection needs the GUI, which draws no cells
+# offscreen, and placement blockages over them did not show either.
 
 set eco $::env(ECO)
 set level top
@@ -56,8 +57,7 @@ foreach layer $picture_hidden_layers {
   lappend options -display_option [list "Layers/$layer" false]
 }
 set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
-save_image {*}$options -resolution [expr {$die_width / $picture_width}] \
-  [file normalize [file join build $eco final.png]]
+save_image {*}$options -width 1600 [file normalize [file join build $eco final.png]]
 
 # The added cells' region with a margin of 10 um
 set margin 10.0

@@ -32,3 +32,21 @@ prf_top,setup_slack_ns,0.056366
 prf_top,synth_cells,22045
 prf_top,timed_endpoints,28054
 prf_top,wire_length_um,536837
+prf_top_eco2,bench_alloc_rate,4
+prf_top_eco2,bench_cycles,1200
+prf_top_eco2,bench_read_rate,8
+prf_top_eco2,bench_write_rate,4
+prf_top_eco2,cell_area_um2,4783.99
+prf_top_eco2,core_area_um2,92334.1
+prf_top_eco2,die_area_um2,94224.6
+prf_top_eco2,eco_cells_added_or_moved,141
+prf_top_eco2,excepted_endpoints,8
+prf_top_eco2,exceptions,10
+prf_top_eco2,hold_slack_ns,0.010102
+prf_top_eco2,max_delays_ns,13.3333
+prf_top_eco2,period_ns,1.11111
+prf_top_eco2,power_mw,133.018
+prf_top_eco2,setup_slack_ns,0.0139
+prf_top_eco2,synth_cells,21885
+prf_top_eco2,timed_endpoints,28054
+prf_top_eco2,wire_length_um,538472
