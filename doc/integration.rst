@@ -30,13 +30,21 @@ list and one set of views for the lane.
      - a script on the routed base database (``make gds-eco2``)
 
 Each ECO revision holds its own change and not the other's. The ECOs change
-no port, pin, clock, clock gate or scan chain count; their new flops
-lengthen top ``clk`` chains (``build/ecoN/scan/chains.txt``): ECO 1 chain 1
-from 1,404 to 1,420 flops and chain 2 from 1,403 to 1,404, ECO 2 chain 1 to
-1,412. The lane, the macros, the outline and every unchanged cell's place
-are the base's. Neither ECO revision is signed off: each exceeds its budget
-of 300 cells added or moved (``runs/eco.rst``, layouts at commit 0b1ec58).
-Each is proved equal to its patched RTL's netlist register by register.
+no port, pin, clock, clock gate or scan chain count. ECO 1's 17 new flops
+lengthen top ``clk`` chains (``build/eco1/scan/chains.txt``): chain 1 from
+1,404 to 1,420 flops and chain 2 from 1,403 to 1,404. ECO 2 adds no flop,
+and its chains are the base's. The lane, the macros, the outline and every
+unchanged cell's place are the base's. ECO 2 is signed off (141 cells added
+or moved, budget 300); ECO 1 is not, since it adds 1,290 cells against the
+same budget (``runs/eco.rst``). Each is proved equal to its patched RTL's
+netlist register by register.
+
+For the integrator the revisions differ only inside the top: the same pins,
+views of the lane, supplies and constraints serve all three. Timing at the
+top's pins comes from each revision's own views (``build/handoff/base``,
+``eco1``, ``eco2``), which ``make handoff`` writes one corner a session; they
+have not been compared between revisions. The scan chain order differs (``chains.txt`` beside
+each revision's database): a tester program is made per revision.
 
 Views
 -----

@@ -7,10 +7,11 @@ Release 1.0 is not made
 Release 1.0 is the commit on which one ``make signoff`` from a clean
 checkout gives SIGNOFF PASS for ``prf_lane``, ``prf_top``, ``prf_top_eco1``
 and ``prf_top_eco2`` with every own check passing, and ``signoff run
---release`` passes on each configuration. No commit meets that yet: both ECO
-revisions exceed their budget of 300 cells added or moved, and no release
-run has been made. These notes give the state of each revision as it stands,
-for an integrator who takes a revision before the release.
+--release`` passes on each configuration. No commit meets that yet: ECO 1
+exceeds its budget of 300 cells added or moved (1,290), so its own goal
+fails, and no release run has been made. These notes give the state of each
+revision as it stands, for an integrator who takes a revision before the
+release.
 
 Revisions
 ---------
@@ -34,21 +35,20 @@ Revisions
    +58.1 ps; flat timing with the four lanes +18.0 ps setup (SS) and +2.5 ps
    hold (FF). Own checks pass (scan shift through all 20 chains, chain 1
    lengthened to 1,420 flops and chain 2 to 1,404; four-state; flat timing;
-   level targets). Miss: 1,290 cells added against a budget of 300.
-   Sign-off: no whole run of this layout; a partial run
-   of every check but clocks had passed 24 checks and failed none when it was
-   last read, and its goal fails on the cell budget.
+   level targets). Miss: 1,290 cells added against a budget of 300; the new
+   arbitration order alone synthesizes to 306 cells. Sign-off: ECO1_RUN
 
-``prf_top_eco2`` (cap floor of 40), not signed off
-   Built on the routed base database at commit 0b1ec58; proved equal to its
-   patched RTL's netlist register by register, before and after layout.
-   Flow timing: setup +19.2 ps at SS (the allocation loop, which the floor
-   compare enters: +51.4 ps in the base, -152.8 ps with the patch routed,
-   +19.2 ps after repair), hold +12.2 ps at FF. Miss: 467 cells added and 6
-   moved against a budget of 300. Sign-off: SIGNOFF FAIL on the layout of commit 0b1ec58
-   (goals: 473 cells; record: no row), every other check passed. That layout's
-   chain 1 does not shift; the patch is fixed at commit e768db6 (E3 in
-   ``runs/eco.rst``).
+``prf_top_eco2`` (cap floor of 40), signed off
+   A patch of 29 gates and no flop, cut into the routed base database at the
+   allocation loop's loads of the cap room registers (commit d219afd, E4 in
+   ``runs/eco.rst``); proved equal to its patched RTL's netlist register by
+   register, before and after layout. SIGNOFF PASS in a whole run at commit
+   ab5feac: setup +13.9 ps, hold +10.1 ps, 141 cells added or moved
+   against a budget of 300, 133.0 mW. Flow timing: the allocation loop,
+   which the floor enters, +51.4 ps in the base, -8.3 ps with the patch
+   routed, +19.5 ps after repair; hold +12.1 ps at FF. Own checks pass
+   (scan shift through the base's 20 chains, four-state, flat timing +21.0
+   ps setup and +11.9 ps hold, level targets).
 
 What differs between the revisions is in ``doc/integration.rst``; the ECO
 runs are in ``runs/eco.rst``, and what stays open in ``signoff/pending``.

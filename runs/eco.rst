@@ -326,6 +326,24 @@ lengths); four-state PASS for the patched RTL and its netlist; flat timing
 PASS (func SS setup +21.0 ps, hold +32.5 ps; func FF setup +249.1 ps, hold
 +11.9 ps; shift SS and FF pass); level targets PASS.
 
+Sign-off of ECO 2's gate patch: the first whole run (``signoff run
+signoff/prf_top_eco2.toml -j 12 --record``, commit b8db786) passed every
+check but ``goals``, which failed only on ``signoff/pending``'s row for the
+cell budget that the earlier patch had missed::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail pending/eco_cells_added_or_moved: nothing fails under the pending row prf_top_eco2:goals:eco_cells_added_or_moved: remove the row
+    SIGNOFF FAIL prf_top_eco2 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, record
+
+The row went (commit ab5feac) and the same run again gave (excerpt in
+``runs/signoff-eco2.txt``, figures in ``runs/signoff.csv``)::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... setup_slack_ns=0.0139 hold_slack_ns=0.010102 ... power_mw=133.02 ... eco_cells_added_or_moved=141
+    SIGNOFF PASS prf_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 ECO 1's budget
 --------------
 
