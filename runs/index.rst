@@ -191,3 +191,15 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - 453 added, 24 moved
      - n/a
      - :doc:`eco`
+   * - eco2-E4
+     - top, ECO 2
+     - d219afd (layout), ab5feac (sign-off)
+     - final, proved; whole sign-off SIGNOFF PASS (30 passed); own checks pass
+     - +13.9 (sign-off), +19.5 (flow)
+     - 0.0
+     - +10.1 (sign-off), +12.1 (flow, FF)
+     - 0
+     - 0
+     - 140 added, 1 moved
+     - 4,784.0 of cells
+     - :doc:`eco`
