@@ -36,7 +36,9 @@ Revisions
    hold (FF). Own checks pass (scan shift through all 20 chains, chain 1
    lengthened to 1,420 flops and chain 2 to 1,404; four-state; flat timing;
    level targets). Miss: 1,290 cells added against a budget of 300; the new
-   arbitration order alone synthesizes to 306 cells. Sign-off: ECO1_RUN
+   arbitration order alone synthesizes to 306 cells. Sign-off: a whole run at commit 0aa5969 gave SIGNOFF OPEN, 29 checks
+   passed and goals open on the cell budget; setup +29.6 ps, hold +4.9 ps,
+   133.6 mW.
 
 ``prf_top_eco2`` (cap floor of 40), signed off
    A patch of 29 gates and no flop, cut into the routed base database at the

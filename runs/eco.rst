@@ -362,3 +362,23 @@ order could drive for them (its bank-port multiplexers have no term for
 port 0 at an odd bank port). No patch of ECO 1 within 300 cells was found;
 a reuse of the base gates that the patch frees, in place, was thought of and
 not tried. The arbitration rule is the specification's and stays.
+
+ECO 1's whole run
+-----------------
+
+A whole run of ECO 1 on its E2 layout (``signoff run
+signoff/prf_top_eco1.toml -j 14 --record``, commit 0aa5969) took 92
+minutes, most of it in the timing audit of ``constrained`` (an earlier
+whole run at 58b1315 was stopped after 73 minutes in that audit, with 24
+checks passed, so that ECO 2's run could go first; a second one, with 24 passed, after 20
+minutes in it). Excerpt in ``runs/signoff-eco1.txt``, figures in
+``runs/signoff.csv``::
+
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail eco_cells_added_or_moved: 1290 (at most 300) [open: ...]
+    figures: ... setup_slack_ns=0.029563 hold_slack_ns=0.0049 ... power_mw=133.56 ...
+    SIGNOFF OPEN prf_top_eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+Every other check passed, among them ``equiv``, ``rtl``, ``frozen`` (452
+removed base cells excepted), ``slack``, ``clocks``, ``drc``, ``lvs`` and
+``levels``.
