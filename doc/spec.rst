@@ -702,8 +702,15 @@ and is served by its sixth attempt (ports 2 to 5; ports 0, 1, 6 and 7 at most
 and every pattern of valid ports (the reference model's ``--eco1-bound``, about a
 minute), and the self-test checks them with eight ports on one bank. The same
 search with port order at count 2 (``--eco1-port-order``) finds no bound for
-ports 6 and 7. The change adds 17 flops, the count update and a second
-priority order a bank.
+ports 6 and 7.
+
+The two ports that the new order serves first in a bank win, and they take
+bank ports ``2b`` and ``2b+1`` in port order, as in the base. Both are read
+in the same cycle, so which bank port a winner takes is not seen at the
+block's pins. That keeps the base's bank-port selection and row multiplexers
+as they are: the ECO only decides which ports still contend for their bank,
+and feeds those to the base arbitration in place of the valid bits. The
+change adds 17 flops, the count update and the new order.
 
 ECO 2: cap floor
 ~~~~~~~~~~~~~~~~

@@ -14,19 +14,17 @@ ECO_PROOF_LIBERTY = $(foreach vt,LVT RVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(v
   $(foreach group,AO OA SIMPLE,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
   build/views/fakeram7_64x256.lib build/abstract/prf_lane_SS.lib
 
-# Patch: the changed cones of the ECO netlist against the netlist of the
-# routed base database, proved register by register before the layout
-eco_patch = $(call logged,python3 flow/eco_diff.py --base build/top/final.v --eco build/$(1)/synth/prf_top.v \
-  --layout build/top/final.v --liberty $(ECO_LIBERTY) --proof-liberty $(ECO_PROOF_LIBERTY) --threads 4 \
-  --prefix $(1) --out build/$(1)/patch.txt,build/$(1)/patch.log)
-
 # Proof of the routed ECO netlist against the ECO's synthesized netlist,
 # register by register: the layout added nothing that changes a function
 eco_layout_proof = python3 flow/eco_diff.py --prove-only --eco build/$(1)/synth/prf_top.v --base build/$(1)/final.v \
   --proof-liberty $(ECO_PROOF_LIBERTY) --threads 4 --out build/$(1)/layout_proof/none
 
 # Layout ECO on the routed base, to the final database, DEF, netlist and SPEF
-eco_layout = $(call logged,ECO=$(1) SPEF_CORNERS="$(VIEW_CORNERS)" $(REPAIR_CORNERS) LEVEL=top $(LAYOUT) flow/top/eco.tcl,build/$(1)/final.log)
+ECO_SPREAD_eco1 := wirelength
+ECO_SPREAD_eco2 := timing
+ECO_REPAIR_eco1 := lean
+ECO_REPAIR_eco2 := size
+eco_layout = $(call logged,ECO=$(1) ECO_SPREAD=$(ECO_SPREAD_$(1)) ECO_REPAIR=$(ECO_REPAIR_$(1)) SPEF_CORNERS="$(VIEW_CORNERS)" $(REPAIR_CORNERS) LEVEL=top $(LAYOUT) flow/top/eco.tcl,build/$(1)/final.log)
 
 # GDS with the lanes' own routed GDS, as for the base
 eco_gds = $(call logged,$(MERGE_GDS) --def build/$(1)/final.def --top prf_top \
@@ -37,8 +35,23 @@ eco_gds = $(call logged,$(MERGE_GDS) --def build/$(1)/final.def --top prf_top \
 ECO_BASE = build/top/synth/prf_top.v build/top/final.odb build/top/final.v build/top/scan/chains.txt \
   $(foreach corner,$(VIEW_CORNERS),build/top/final_$(corner).spef)
 
-patch-eco1: synth-eco1 final-top
-	$(STAMP) build/eco1/stamps/patch build/eco1/synth/prf_top.v $(ECO_BASE) flow/eco_diff.py tools/equivalence.py -- '$(call eco_patch,eco1)'
+# ECO 1's patch is a gate netlist that eco/eco1/arb_gates.py writes for the
+# routed base, with its cut: the base's arbitration is fed the ports that
+# still contend under the new order (runs/eco.rst, E5)
+.PHONY: gates-eco1
+
+gates-eco1: final-top
+	mkdir -p build/eco1/gates
+	$(STAMP) build/eco1/stamps/gates build/top/final.v eco/eco1/arb_gates.py flow/eco_diff.py -- \
+	  '$(call logged,python3 eco/eco1/arb_gates.py --base build/top/final.v --liberty $(ECO_LIBERTY) \
+	    --netlist build/eco1/gates/prf_eco1_arb.v --cut build/eco1/gates/cut.txt,build/eco1/gates/gates.log)'
+
+patch-eco1: synth-eco1 final-top gates-eco1
+	$(STAMP) build/eco1/stamps/patch build/eco1/synth/prf_top.v build/eco1/gates/prf_eco1_arb.v build/eco1/gates/cut.txt \
+	  $(ECO_BASE) flow/eco_gates.py flow/eco_diff.py tools/equivalence.py -- \
+	  '$(call logged,python3 flow/eco_gates.py --base build/top/final.v --gates build/eco1/gates/prf_eco1_arb.v \
+	    --cut build/eco1/gates/cut.txt --eco build/eco1/synth/prf_top.v --liberty $(ECO_LIBERTY) \
+	    --proof-liberty $(ECO_PROOF_LIBERTY) --threads 4 --prefix eco1 --out build/eco1/patch.txt,build/eco1/patch.log)'
 
 # ECO 2's patch is its own gate module (eco/eco2/floor.sv), cut into the
 # base where eco/eco2/cut.txt says and proved as above: flow/eco_diff.py

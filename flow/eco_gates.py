@@ -10,7 +10,12 @@ cell for cell. A cut file names what its ports meet in the base:
 
 A reference is pin:INSTANCE:PIN (an output pin) or port:NAME. Logic loads are
 found through the base's buffers; scan inputs keep their nets, so the scan
-chains stay as they are. The patched netlist is then proved register by
+chains stay as they are. An output may instead name one base input pin as
+load:INSTANCE:PIN, which alone reads the module output.
+
+Flops of the module keep their names, which must be those of the ECO
+netlist's new registers, and become scan flops of the clock that their CLK
+port meets; the layout stitches them into a chain. The patched netlist is then proved register by
 register against the ECO's synthesized netlist (eqcheck, as flow/eco_diff.py
 does), and the records are written only if that proof holds.
 """
@@ -87,10 +92,16 @@ def main():
     assigned = dict(re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M))
 
     # Cells of the module, renamed; each net's reference in the patched base
-    names = {name: f"{arguments.prefix}_cell_{index}" for index, name in enumerate(sorted(gates.cells), 1)}
+    flops = sorted(name for name, (master, _) in gates.cells.items() if SEQUENTIAL.match(master))
+    logic = sorted(name for name in gates.cells if name not in flops)
+    names = {name: f"{arguments.prefix}_cell_{index}" for index, name in enumerate(logic, 1)}
+    names.update({name: database_name(name) for name in flops})
     reference = {}
     for name, (master, pins) in gates.cells.items():
-        if not gates.is_gate(name):
+        if name in flops:
+            if not master.startswith("DFF"):
+                raise SystemExit(f"eco_gates: {master} {name}: only plain flops are supported")
+        elif not gates.is_gate(name):
             raise SystemExit(f"eco_gates: {master} {name} is not a logic gate")
         for pin, net in pins.items():
             if gates.driver.get(net) == (name, pin):
@@ -104,10 +115,17 @@ def main():
             raise SystemExit(f"eco_gates: net {net} of the gate module has no driver")
         return reference[net]
 
+    # Every cell first, so that any connection finds its driver
     records = []
-    for name in sorted(gates.cells):
+    for name in flops:
         master, pins = gates.cells[name]
-        records.append(f"cell {names[name]} {master}")
+        records.append(f"flop {names[name]} {master} {source(pins['CLK'])}")
+    for name in logic:
+        records.append(f"cell {names[name]} {gates.cells[name][0]}")
+    for name in flops:
+        records.append(f"connect {names[name]} D {source(gates.cells[name][1]['D'])}")
+    for name in logic:
+        master, pins = gates.cells[name]
         for pin in gates.cell(name)[0]["inputs"]:
             records.append(f"connect {names[name]} {pin} {source(pins[pin])}")
 
@@ -118,6 +136,14 @@ def main():
                 loads.setdefault(net, []).append((name, pin))
     rewired = 0
     for bit, target in sorted(outputs.items()):
+        if target.startswith("load:"):
+            _, name, pin = target.split(":")
+            plain = name.replace("\\[", "[").replace("\\]", "]")
+            if plain not in base.cells or pin not in base.cells[plain][1]:
+                raise SystemExit(f"eco_gates: the base has no pin {target}")
+            records.append(f"rewire {name} {pin} {source(bit)}")
+            rewired += 1
+            continue
         found = logic_loads(base, loads, base_net(base, target))
         if not found:
             raise SystemExit(f"eco_gates: the base net at {target} has no logic load")
@@ -139,7 +165,8 @@ def main():
     if registers or ports:
         sys.exit(1)
 
-    summary = f"0 new registers, {len(gates.cells)} new gates from {arguments.gates}, {rewired} base pins rewired"
+    summary = (f"{len(flops)} new registers, {len(logic)} new gates from {arguments.gates}, "
+               f"{rewired} base pins rewired")
     with open(arguments.out, "w") as handle:
         handle.write(f"# {summary}\n")
         handle.write("\n".join(records) + "\n")

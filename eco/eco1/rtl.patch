@@ -1,6 +1,6 @@
 --- a/rtl/prf_read_arb.sv
 +++ b/rtl/prf_read_arb.sv
-@@ -1,10 +1,12 @@
+@@ -1,10 +1,13 @@
  // Read arbitration: issue port registers, bank decode and replay
  //
  // Each read tag is registered at the pins and decoded to its bank. In every
@@ -8,21 +8,21 @@
 -// every other valid port is replayed, as is every valid port while the domain
 -// is in reset. The winners' rows leave from registers that drive the spine to
 -// all four lanes, so no logic follows them.
-+// bank the two valid ports served first win bank ports 2b and 2b+1, and the
-+// others are replayed, as is every valid port while the domain is in reset.
-+// A port with more losses in a row (counted up to 2) is served first, and
-+// equal counts go in port order, reversed among ports at count 2 on every
-+// other cycle so that no port starves. The winners' rows leave from
-+// registers that drive the spine to all four lanes, so no logic follows them.
++// bank the two valid ports served first win, and the others are replayed, as
++// is every valid port while the domain is in reset. A port with more losses
++// in a row (counted up to 2) is served first, and equal counts go in port
++// order, reversed among ports at count 2 on every other cycle so that no port
++// starves. The two winners take bank ports 2b and 2b+1 in port order. Their
++// rows leave from registers that drive the spine to all four lanes, so no
++// logic follows them.
  module prf_read_arb
    import prf_pkg::*;
  (
-@@ -34,17 +36,60 @@
+@@ -34,14 +37,59 @@
      port_tag <= iss_rd_tag;
    end
  
 -  // Valid lower ports of the same bank
--  logic [NUM_READ-1:0][2:0] ahead;
 +  // Loss bits of each port, holding the count 0 to 2 in
 +  // {lost_twice, lost_once} as 00, 01 and 11
 +  logic [NUM_READ-1:0] lost_once;
@@ -30,19 +30,15 @@
 +  logic                reverse_order;
 +
 +  // Port i is served before port p (i < p) unless p has more losses in a
-+  // row, or both have two and the order is reversed. Every pair is ordered
-+  // one way or the other.
++  // row, or both have two and the order is reversed
 +  logic [NUM_READ-1:0][NUM_READ-1:0] served_before;
 +  logic                              more_losses;
 +  logic                              reversed_tie;
- 
-   always_comb begin
++
++  always_comb begin
 +    served_before = '0;
-     for (int p = 0; p < NUM_READ; p++) begin
--      ahead[p] = 3'd0;
-       for (int i = 0; i < p; i++) begin
--        if (port_valid[i] && port_tag[i][1:0] == port_tag[p][1:0]) begin
--          ahead[p] = ahead[p] + 3'd1;
++    for (int p = 0; p < NUM_READ; p++) begin
++      for (int i = 0; i < p; i++) begin
 +        more_losses = (lost_twice[p] & ~lost_twice[i]) | (lost_once[p] & ~lost_once[i]);
 +        reversed_tie = lost_twice[p] & lost_twice[i] & reverse_order;
 +        served_before[p][i] = ~more_losses & ~reversed_tie;
@@ -51,50 +47,49 @@
 +    end
 +  end
 +
-+  // Valid ports of the same bank served before each port
-+  logic [NUM_READ-1:0][NUM_READ-1:0] ahead_ports;
++  // Ports behind two valid ports of the same bank that are served first
++  logic [NUM_READ-1:0] behind_two;
++  logic [2:0]          served_ahead;
 +
 +  always_comb begin
 +    for (int p = 0; p < NUM_READ; p++) begin
++      served_ahead = 3'd0;
 +      for (int i = 0; i < NUM_READ; i++) begin
-+        ahead_ports[p][i] = port_valid[i] && port_tag[i][1:0] == port_tag[p][1:0] && served_before[p][i];
++        if (port_valid[i] && port_tag[i][1:0] == port_tag[p][1:0] && served_before[p][i]) begin
++          served_ahead = served_ahead + 3'd1;
++        end
 +      end
++      behind_two[p] = served_ahead >= 3'd2;
 +    end
 +  end
 +
-+  // At least one port ahead, and at least two, by a balanced tree
-+  logic [NUM_READ-1:0] ahead_one;
-+  logic [NUM_READ-1:0] ahead_two;
-+  logic [NUM_READ-1:0] tree_one;
-+  logic [NUM_READ-1:0] tree_two;
++  // Contending ports, at most two a bank
++  logic [NUM_READ-1:0] contending;
 +
-+  always_comb begin
-+    for (int p = 0; p < NUM_READ; p++) begin
-+      tree_one = ahead_ports[p];
-+      tree_two = '0;
-+      for (int span = 1; span < NUM_READ; span = span * 2) begin
-+        for (int k = 0; k < NUM_READ; k = k + 2 * span) begin
-+          tree_two[k] = tree_two[k] | tree_two[k + span] | (tree_one[k] & tree_one[k + span]);
-+          tree_one[k] = tree_one[k] | tree_one[k + span];
++  assign contending = port_valid & ~behind_two;
++
++  // Contending lower ports of the same bank
+   logic [NUM_READ-1:0][2:0] ahead;
+ 
+   always_comb begin
+     for (int p = 0; p < NUM_READ; p++) begin
+       ahead[p] = 3'd0;
+       for (int i = 0; i < p; i++) begin
+-        if (port_valid[i] && port_tag[i][1:0] == port_tag[p][1:0]) begin
++        if (contending[i] && port_tag[i][1:0] == port_tag[p][1:0]) begin
+           ahead[p] = ahead[p] + 3'd1;
          end
        end
-+      ahead_one[p] = tree_one[0];
-+      ahead_two[p] = tree_two[0];
-     end
-   end
- 
-@@ -54,8 +99,8 @@
+@@ -54,7 +102,7 @@
  
    always_comb begin
      for (int p = 0; p < NUM_READ; p++) begin
 -      won[p] = port_valid[p] && ahead[p] < 3'd2 && !rst;
--      bank_port[p] = {port_tag[p][1:0], ahead[p][0]};
-+      won[p] = port_valid[p] && !ahead_two[p] && !rst;
-+      bank_port[p] = {port_tag[p][1:0], ahead_one[p]};
++      won[p] = contending[p] && ahead[p] < 3'd2 && !rst;
+       bank_port[p] = {port_tag[p][1:0], ahead[p][0]};
      end
    end
- 
-@@ -76,6 +121,19 @@
+@@ -76,6 +124,19 @@
      end
    end
  

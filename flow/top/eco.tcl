@@ -23,6 +23,24 @@ set block [ord::get_db_block]
 # Cell budget of the ECO: cells added or moved, against the base
 set cell_budget 300
 
+# How the new cells are spread before legal placement. Timing-driven global
+# placement buffers the cones as it spreads them, which a patch that reads
+# the base beside its loads does not need: ECO_SPREAD=wirelength spreads it
+# by wire length alone and leaves the buffers to repair.
+set spread_mode [expr {[info exists ::env(ECO_SPREAD)] ? $::env(ECO_SPREAD) : "timing"}]
+if {$spread_mode ni {timing wirelength}} {
+  error "ECO_SPREAD is timing or wirelength, not $spread_mode"
+}
+
+# How repair may change base cells: any size (the default), or with
+# ECO_REPAIR=lean only another threshold voltage, since a larger base cell
+# is moved when the rows are legalized; lean also runs electrical repair
+# only where a limit is missed
+set repair_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "size"}]
+if {$repair_mode ni {size lean}} {
+  error "ECO_REPAIR is size or lean, not $repair_mode"
+}
+
 # Timing figures
 
 # The allocation loop runs from the free pool's registers back to them
@@ -160,13 +178,17 @@ proc unlock {locked} {
 }
 
 proc place_new_cells {places {spread {}}} {
-  global place_density
+  global place_density spread_mode
   set locked [lock_base $places]
   if {[llength $spread]} {
     # Timing-driven placement may take out or replace buffers among the new
     # cells, so they are found again by name afterwards
     set names [lmap inst $spread {$inst getName}]
-    global_placement -incremental -timing_driven -density $place_density
+    if {$spread_mode eq "timing"} {
+      global_placement -incremental -timing_driven -density $place_density
+    } else {
+      global_placement -incremental -density $place_density
+    }
     foreach name $names {
       set inst [[ord::get_db_block] findInst $name]
       if {$inst eq "NULL"} continue
@@ -720,7 +742,18 @@ foreach net [$block getNets] {
   lappend held $net
 }
 global_route -start_incremental
-repair_design
+if {$repair_mode eq "lean"} {
+  # Electrical repair also buffers nets against coupling, which no limit
+  # asks for (as the route stage notes), so it runs only on a real miss
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  puts "repair: $electrical slew, load and fanout misses"
+  if {$electrical} {
+    repair_design
+  }
+} else {
+  repair_design
+}
 foreach net $held {
   $net setDoNotTouch 0
 }
@@ -728,7 +761,24 @@ foreach net $held {
 # The base meets hold with little to spare at FF, and a margin above that
 # would pad thousands of base paths, so hold is repaired to its own limit
 # of 0 here (a hair below, which leaves the ends that already meet it)
-repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+if {$repair_mode eq "lean"} {
+  # Base cells change only their threshold voltage, which keeps their
+  # footprint and place; the ECO's own cells are then sized and buffered
+  repair_timing -setup -setup_margin $routed_setup_margin -sequence vt_swap
+  set base_insts [lmap inst [$block getInsts] {
+    if {![dict exists $base_places [$inst getName]] || [$inst isDoNotTouch]} continue
+    set inst
+  }]
+  foreach inst $base_insts {
+    $inst setDoNotTouch 1
+  }
+  repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  foreach inst $base_insts {
+    $inst setDoNotTouch 0
+  }
+} else {
+  repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
 repair_timing -hold -hold_margin -0.01
 place_new_cells $base_places
 route_changes $places $pins
