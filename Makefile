@@ -238,10 +238,17 @@ ci-early-top: ci-synth-top
 	signoff run signoff/prf_top.toml -D abstract=$(CI_ABSTRACT) --early build/ci/top/synth/prf_top.v --out build/signoff/ci-top-early
 
 # Every configuration and every own check, the base and both ECO revisions;
-# each runs even when one before it fails, and make fails if any did
+# each runs even when one before it fails, and make fails if any did. The
+# layouts are built first; then the sign-off runs go one at a time while the
+# own checks run beside them, with their log in build/own/checks.log.
 signoff:
-	$(MAKE) --no-print-directory -k signoff-lane signoff-top signoff-eco1 signoff-eco2 \
-	  own-checks own-checks-eco1 own-checks-eco2
+	$(MAKE) --no-print-directory gds-lane gds-top gds-eco1 gds-eco2 eq-layout-eco1 eq-layout-eco2
+	mkdir -p $(OWN_DIR)
+	$(MAKE) --no-print-directory -k own-checks own-checks-eco1 own-checks-eco2 > $(OWN_DIR)/checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory -k signoff-lane signoff-top signoff-eco1 signoff-eco2; status=$$?; \
+	wait $$own || status=1; \
+	grep -h '^scan_shift\|^FOUR STATE\|^flat_timing\|^level_targets' $(OWN_DIR)/checks.log; \
+	exit $$status
 
 clean:
 	rm -rf build/views build/lane build/top build/abstract build/stamps

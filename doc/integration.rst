@@ -34,10 +34,12 @@ no port, pin, clock, clock gate or scan chain count. ECO 1's 17 new flops
 lengthen top ``clk`` chains (``build/eco1/scan/chains.txt``): chain 1 from
 1,404 to 1,420 flops and chain 2 from 1,403 to 1,404. ECO 2 adds no flop,
 and its chains are the base's. The lane, the macros, the outline and every
-unchanged cell's place are the base's. ECO 2 is signed off (141 cells added
-or moved, budget 300); ECO 1 is not, since it adds 1,290 cells against the
-same budget (``runs/eco.rst``). Each is proved equal to its patched RTL's
-netlist register by register.
+unchanged cell's place are the base's. ECO 1 adds 284 cells and moves none,
+ECO 2 adds or moves 141, against a budget of 300 each (``runs/eco.rst``).
+ECO 2 is signed off; ECO 1's whole run failed only the ``levels`` check,
+for want of the lane's own run in its build folder, and is to be run again. Each is proved equal to its patched RTL's netlist
+register by register. In ECO 1 the two winners of a bank take its bank
+ports in port order, as in the base, which is not seen at the pins.
 
 For the integrator the revisions differ only inside the top: the same pins,
 views of the lane, supplies and constraints serve all three. Timing at the

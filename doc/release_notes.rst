@@ -7,11 +7,12 @@ Release 1.0 is not made
 Release 1.0 is the commit on which one ``make signoff`` from a clean
 checkout gives SIGNOFF PASS for ``prf_lane``, ``prf_top``, ``prf_top_eco1``
 and ``prf_top_eco2`` with every own check passing, and ``signoff run
---release`` passes on each configuration. No commit meets that yet: ECO 1
-exceeds its budget of 300 cells added or moved (1,290), so its own goal
-fails, and no release run has been made. These notes give the state of each
-revision as it stands, for an integrator who takes a revision before the
-release.
+--release`` passes on each configuration. ``prf_lane``, ``prf_top`` and
+``prf_top_eco2`` have each passed a whole run on its own, and ``prf_top_eco1``
+every check of one but ``levels`` (below); no single ``make signoff`` has
+run all four on one commit yet, and no release run has been made. These notes give
+the state of each revision as it stands, for an integrator who takes a
+revision before the release.
 
 Revisions
 ---------
@@ -28,17 +29,21 @@ Revisions
    timing with the four lanes +51.5 ps setup and +11.9 ps hold, 132.9 mW
    with the lanes, static drop 0.72% and 0.71%. No miss.
 
-``prf_top_eco1`` (read arbitration loss bits), not signed off
-   Built on the routed base database at commit 0b1ec58; proved equal to its
-   patched RTL's netlist register by register, before and after layout.
-   Flow timing: setup +14.2 ps at SS, hold +2.5 ps at FF, allocation loop
-   +58.1 ps; flat timing with the four lanes +18.0 ps setup (SS) and +2.5 ps
-   hold (FF). Own checks pass (scan shift through all 20 chains, chain 1
-   lengthened to 1,420 flops and chain 2 to 1,404; four-state; flat timing;
-   level targets). Miss: 1,290 cells added against a budget of 300; the new
-   arbitration order alone synthesizes to 306 cells. Sign-off: a whole run at commit 0aa5969 gave SIGNOFF OPEN, 29 checks
-   passed and goals open on the cell budget; setup +29.6 ps, hold +4.9 ps,
-   133.6 mW.
+``prf_top_eco1`` (read arbitration loss bits), not signed off yet
+   A patch of 267 gates and 17 flops cut into the routed base database: it
+   feeds the base's own arbitration the ports that still contend under the
+   new order (commit a1d3d34, E5 in ``runs/eco.rst``); proved equal to its
+   patched RTL's netlist register by register, before and after layout. 284
+   cells added and none moved against a budget of 300. A whole run at commit
+   a1d3d34 passed 29 checks, goals among them (setup +39.3 ps, hold +10.1
+   ps), and failed ``levels``: the lane's own run had not been made in that
+   build folder, which also left the lanes' power out of the run's figures.
+   Flow timing: setup +22.0 ps at SS (-247.8 ps with the patch routed,
+   before repair), hold +11.9 ps at FF; repair changed 121 base cells to
+   another threshold voltage and moved none. Own checks pass (scan shift
+   through all 20 chains, chain 1 lengthened to 1,420 flops and chain 2 to
+   1,404; four-state; flat timing +23.4 ps setup and +11.9 ps hold; level
+   targets).
 
 ``prf_top_eco2`` (cap floor of 40), signed off
    A patch of 29 gates and no flop, cut into the routed base database at the

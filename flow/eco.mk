@@ -142,10 +142,11 @@ signoff-eco1 signoff-eco2: signoff-eco%: gds-eco% eq-layout-eco%
 	signoff run signoff/prf_top_eco$*.toml $(SIGNOFF_FLAGS)
 
 # The gate patch's proof must fail on a wrong gate module: ECO 2's floor at
-# 41 instead of 40
+# 41 instead of 40, and ECO 1 with its first order gate an AND in place of a
+# NOR (port 0's count at 2 no longer ignores the reversed order)
 .PHONY: eco-gates-fails
 
-eco-gates-fails: synth-eco2 final-top
+eco-gates-fails: synth-eco2 final-top synth-eco1 gates-eco1
 	mkdir -p build/eco2/gates_wrong build/eco2/wrong
 	sed 's/CAP_FLOOR = 40/CAP_FLOOR = 41/' eco/eco2/floor.sv > build/eco2/gates_wrong/floor_41.sv
 	gatesyn flow/eco_gates.tcl prf_eco2_floor build/eco2/gates_wrong build/eco2/gates_wrong/floor_41.sv > build/eco2/gates_wrong/gates.log 2>&1
@@ -154,6 +155,13 @@ eco-gates-fails: synth-eco2 final-top
 	  --threads 4 --prefix eco2 --out build/eco2/wrong/patch.txt > build/eco2/wrong/patch.log 2>&1
 	grep -E '^eco_gates: proof: [1-9][0-9]* registers' build/eco2/wrong/patch.log
 	test ! -e build/eco2/wrong/patch.txt
+	mkdir -p build/eco1/wrong
+	sed '0,/NOR2x2_ASAP7_75t_R/s//AND2x2_ASAP7_75t_R/' build/eco1/gates/prf_eco1_arb.v > build/eco1/wrong/prf_eco1_arb.v
+	! python3 flow/eco_gates.py --base build/top/final.v --gates build/eco1/wrong/prf_eco1_arb.v \
+	  --cut build/eco1/gates/cut.txt --eco build/eco1/synth/prf_top.v --liberty $(ECO_LIBERTY) --proof-liberty $(ECO_PROOF_LIBERTY) \
+	  --threads 4 --prefix eco1 --out build/eco1/wrong/patch.txt > build/eco1/wrong/patch.log 2>&1
+	grep -E '^eco_gates: proof: [1-9][0-9]* registers' build/eco1/wrong/patch.log
+	test ! -e build/eco1/wrong/patch.txt
 
 # Layout pictures of each ECO revision: the whole top, and the patch's region
 .PHONY: picture-eco1 picture-eco2
@@ -162,13 +170,3 @@ picture-eco1 picture-eco2: picture-eco%: final-eco%
 	$(STAMP) build/eco$*/stamps/picture build/eco$*/final.def build/eco$*/final/changes.txt flow/eco_picture.tcl \
 	  flow/top.cfg.tcl build/abstract -- \
 	  '$(call logged,QT_QPA_PLATFORM=offscreen ECO=eco$* openroad -no_splash -exit flow/eco_picture.tcl,build/eco$*/picture.log)'
-
-# Size of ECO 1's new arbitration order alone, as a gate module: the
-# estimate behind its cell budget miss (runs/eco.rst, E4)
-.PHONY: eco1-order-estimate
-
-eco1-order-estimate:
-	mkdir -p build/eco1/order_estimate
-	gatesyn flow/eco_gates.tcl prf_eco1_order build/eco1/order_estimate eco/eco1/order_estimate.sv \
-	  > build/eco1/order_estimate/gates.log 2>&1
-	grep -E '^ +[0-9]+ +[0-9.]+ cells$$' build/eco1/order_estimate/cells.rpt

@@ -12,7 +12,8 @@ revision holds only its own change.
 
 Synthesis of the patched RTL alone (equivalence of each synthesized top with
 its own RTL by ``make eq-eco1`` and ``eq-eco2``; the base netlist unequal to
-each ECO's RTL by ``make eq-fails``):
+each ECO's RTL by ``make eq-fails``), for the patches as they stand now
+(E2 had ECO 1 at 22,023 cells and ECO 2 at 21,972 with 8 more registers):
 
 .. list-table::
    :header-rows: 1
@@ -25,14 +26,14 @@ each ECO's RTL by ``make eq-fails``):
      - 22,051
      - 4,296
      -
-   * - ECO 1
-     - 22,023
+   * - ECO 1 (E5 patch)
+     - 22,223
      - 4,313
      - ``u_read_arb.lost_once[7:0]``, ``lost_twice[7:0]``, ``reverse_order``
-   * - ECO 2
-     - 21,972
-     - 4,304
-     - ``u_alloc.u_free_pool.below_floor[7:0]``
+   * - ECO 2 (E4 patch)
+     - 21,891
+     - 4,296
+     - none
 
 E1: the first patches were wrong (commit 8d95b60, earlier machine)
 ------------------------------------------------------------------
@@ -344,10 +345,10 @@ The row went (commit ab5feac) and the same run again gave (excerpt in
     figures: ... setup_slack_ns=0.0139 hold_slack_ns=0.010102 ... power_mw=133.02 ... eco_cells_added_or_moved=141
     SIGNOFF PASS prf_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-ECO 1's budget
---------------
+ECO 1's budget (E2 and E4)
+--------------------------
 
-ECO 1 keeps its E2 layout and misses its budget. Its new arbitration order
+Up to E4, ECO 1 kept its E2 layout and missed its budget. Its new arbitration order
 alone, as a gate module (``eco/eco1/order_estimate.sv``, ``make
 eco1-order-estimate``), synthesizes to 306 cells with the block's cells and
 rules (314 with a 20 ns clock), before its 17 loss flops, their update, the
@@ -359,12 +360,12 @@ the ECO's counts put 29 of the 96 arbitration registers right; the rest
 stay wrong because in the base port 0 never loses or comes second, and
 ports 1 to 3 never wait behind two, so the base has no gate that the new
 order could drive for them (its bank-port multiplexers have no term for
-port 0 at an odd bank port). No patch of ECO 1 within 300 cells was found;
-a reuse of the base gates that the patch frees, in place, was thought of and
-not tried. The arbitration rule is the specification's and stays.
+port 0 at an odd bank port). No patch of ECO 1 within 300 cells was found
+then. E5 below found one; the estimate's module and its make target were
+taken out with it.
 
-ECO 1's whole run
------------------
+ECO 1's whole run on its E2 layout
+----------------------------------
 
 A whole run of ECO 1 on its E2 layout (``signoff run
 signoff/prf_top_eco1.toml -j 14 --record``, commit 0aa5969) took 92
@@ -382,3 +383,149 @@ minutes in it). Excerpt in ``runs/signoff-eco1.txt``, figures in
 Every other check passed, among them ``equiv``, ``rtl``, ``frozen`` (452
 removed base cells excepted), ``slack``, ``clocks``, ``drc``, ``lvs`` and
 ``levels``.
+
+E5: ECO 1 as a gate patch (commit a1d3d34)
+------------------------------------------
+
+The ECO 1 RTL patch changed in one respect that the pins do not see: the two
+ports that the new order serves first in a bank win, and they take bank
+ports ``2b`` and ``2b+1`` in port order, as in the base (``doc/spec.rst``,
+Late changes). Both are read in the same cycle. The patched arbiter first
+finds the ports that still contend (valid, and behind fewer than two valid
+ports of the same bank that the new order serves first) and runs the base's
+own arbitration on them in place of the valid bits. ``make bench-eco1``
+passed its 13 runs on the new patch.
+
+That leaves the base's bank-port selection and row multiplexers as they
+are, so the patch only has to compute the contending ports, the replay and
+the loss bits' next state. ``eco/eco1/arb_gates.py`` writes it as a gate
+netlist with its cut (``build/eco1/gates``), by query on the routed base's
+netlist:
+
+* each valid and bank bit is read where the base's buffer tree meets the
+  arbitration's cone, beside the arbitration, and each port's winner bit at
+  the driver of its ``read_won`` register;
+* 29 of the 56 bank-bit comparisons of two ports already stand in the base
+  as XNOR functions of the two tag registers (found by their truth table),
+  and the patch reads them; it builds the other 27;
+* each pair of ports takes one AND4 (same bank, both valid), one OA22 (which
+  of the two goes first) and an inverter, and each port a tree of 12 gates
+  that finds two or more ports ahead of it;
+* the loss bits' next state and the replay are built from the base's winner
+  bits, so that they hold for every register state and not only reachable
+  ones (a first version that used the contending bits failed the proof on
+  18 registers, in states where the loss bits read lost twice but not once).
+
+``flow/eco_gates.py`` now takes flops in the gate netlist (they keep the ECO
+netlist's register names and become scan flops in the layout) and an output
+that drives one named base pin (the replay registers' data pins). The proof
+of the patched base netlist against the ECO netlist gave 0 registers and 0
+ports differing.
+
+Four layouts were made on the way (``build/eco1/final.log`` of each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup at SS after patch
+     - Setup at SS final
+     - Cells added
+     - Moved
+   * - valid and bank bits read at the registers, timing-driven spread
+     - -116.1 ps
+     - +18.3 ps
+     - 587
+     - 14
+   * - read beside the arbitration, spread by wire length
+     - -285.5 ps
+     - +22.5 ps
+     - 327
+     - 19
+   * - drive strengths set for the fan-out of each net
+     - -242.0 ps
+     - +11.3 ps
+     - 322
+     - 15
+   * - repair limited to threshold swaps of base cells, electrical repair only on a miss
+     - -247.8 ps
+     - +22.0 ps
+     - 284
+     - 0
+
+In the first layout, timing-driven global placement buffered the patch as it
+spread it (271 buffers) and the cells stood between the far valid registers
+(one at x = 65 um) and the arbitration (x = 300 um). Reading the inputs at
+the arbitration's end of the base's buffer trees put 251 of the 266 gates
+within 20 um of each other. In the second and third, electrical repair added
+32 to 44 buffers on nets that met every limit (it also buffers against
+coupling, as the route stage notes) and timing repair upsized base cells,
+which the rows' legalization then moved. The ECO stage now has two settings
+for that, used by ECO 1 only (``ECO_SPREAD=wirelength``,
+``ECO_REPAIR=lean``): the cells are spread by wire length, electrical repair
+runs only if a slew, load or fan-out limit is missed (none was), and timing
+repair first swaps threshold voltages of any cell, then sizes only the
+ECO's own cells. ECO 2 keeps its settings; its layout rebuilt with the new
+script came out the same, byte for byte.
+
+Results of the last layout, from the flow's own timing
+(``build/eco1/final/eco.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO 1
+   * - cells in the patch
+     -
+     - 267 gates and 17 flops
+   * - base cells removed (the old replay gates and what fed only them)
+     -
+     - 10
+   * - cells added and moved (budget 300)
+     -
+     - 284 and 0
+   * - base cells changed to another threshold voltage
+     -
+     - 121
+   * - setup at SS, after patch and after repair
+     - +49.7 ps
+     - -247.8, +22.0 ps
+   * - hold at SS and FF
+     - +34.7, +12.1 ps
+     - +34.7, +11.9 ps
+   * - setup at FF
+     - +249.8 ps
+     - +249.6 ps
+
+The 17 flops joined top ``clk`` chains 1 (16 flops, 1,404 to 1,420) and 2
+(1 flop, 1,403 to 1,404). The router left no violation, no slew, load or
+fan-out limit is missed, and ``make eq-layout-eco1`` proved the routed
+netlist: 0 registers and 0 ports differ.
+
+Sign-off of E5: a whole run (``signoff run signoff/prf_top_eco1.toml -j 10
+--record``, commit a1d3d34) took 2.9 hours, nearly all of it in the ``sdc``,
+``constrained``, ``exceptions`` and ``clocks`` audits, which walk the
+timing paths from each port. It passed every check but one (excerpt in
+``runs/signoff-eco1.txt``)::
+
+    PASS  frozen       6 of 6 items passed, 458 s
+    PASS  slack        36 of 36 items passed, 799 s
+    PASS  mutants      2 of 2 items passed, 876 s
+    PASS  sdc          21 of 21 items passed, 10039 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail prf_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... power_mw=23.642 period_ns=1.1111 setup_slack_ns=0.039252 hold_slack_ns=0.010072 ... eco_cells_added_or_moved=284
+    SIGNOFF FAIL prf_top_eco1 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+The build folder of this machine had been rebuilt from committed files that
+morning, and the lane's own sign-off run was not made in it before this one,
+so ``levels`` had no lane run to read. Without it the top also counts no
+power for the lanes: 23.6 mW against 133.6 mW in the run at 0aa5969, and the
+static drop was judged without the lanes' current. The figures that this run
+wrote to ``runs/signoff.csv`` were therefore taken back out, and the file
+keeps those of the run at 0aa5969 until ECO 1 is run again after the lane's
+run. The other figures of the run stand: setup +39.3 ps, hold +10.1 ps, 284
+cells added or moved, 22,217 synthesized cells.

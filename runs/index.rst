@@ -203,3 +203,16 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - 140 added, 1 moved
      - 4,784.0 of cells
      - :doc:`eco`
+   * - eco1-E5
+     - top, ECO 1
+     - a1d3d34
+     - final, proved; own checks pass; whole sign-off SIGNOFF FAIL on
+       ``levels`` alone (no lane run in the build folder), 29 passed
+     - +39.3 (sign-off), +22.0 (flow)
+     - 0
+     - +10.1 (sign-off), +11.9 (flow, FF)
+     - 0
+     - 0
+     - 284 added, 0 moved
+     - 4,811.3 of cells
+     - :doc:`eco`
