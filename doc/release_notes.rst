@@ -19,7 +19,7 @@ Revisions
 
 ``prf_lane`` (hardened lane partition), signed off
    SIGNOFF PASS in the closing run at commit 120b190, and again in a whole
-   run at commit 6950835 on a rebuilt machine. 163.728 x 83.16 um, 46.2%
+   run at commit 6950835 on a rebuilt machine, and at 3e38006 on another. 163.728 x 83.16 um, 46.2%
    utilization, setup +66.2 ps at SS, hold +14.8 ps at FF, 27.3 mW, static
    drop 0.58% (VDD) and 0.52% (VSS). No miss.
 
@@ -38,6 +38,9 @@ Revisions
    a1d3d34 passed 29 checks, goals among them (setup +39.3 ps, hold +10.1
    ps), and failed ``levels``: the lane's own run had not been made in that
    build folder, which also left the lanes' power out of the run's figures.
+   After the lane's run, a partial run of levels, power and ir on the same
+   layout passed all three (133.0 mW with the lanes); a whole run is still
+   to be made.
    Flow timing: setup +22.0 ps at SS (-247.8 ps with the patch routed,
    before repair), hold +11.9 ps at FF; repair changed 121 base cells to
    another threshold voltage and moved none. Own checks pass (scan shift

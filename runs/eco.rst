@@ -529,3 +529,20 @@ wrote to ``runs/signoff.csv`` were therefore taken back out, and the file
 keeps those of the run at 0aa5969 until ECO 1 is run again after the lane's
 run. The other figures of the run stand: setup +39.3 ps, hold +10.1 ps, 284
 cells added or moved, 22,217 synthesized cells.
+
+The lane's own run was then made in the same build folder (``signoff run
+signoff/prf_lane.toml -j 12`` at commit 3e38006: SIGNOFF PASS prf_lane, 29
+passed, its figures within 2% of those of 120b190), and the three checks
+that it bears on were run again on the same ECO 1 layout (``--only
+levels,power,ir --out build/signoff/prf_top_eco1_levels``)::
+
+    PASS  power        4 of 4 items passed, 460 s
+            note: each prf_lane counts with the 27.34 mW of its own run
+    PASS  ir           2 of 2 items passed, 1036 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: power_mw=133.01
+    SIGNOFF PARTIAL prf_top_eco1 (not signed off): 3 passed; not run: ...
+
+So every check of ECO 1 has now passed on this layout, but in two runs: the
+whole run at a1d3d34 and this partial one. Only a whole run gives SIGNOFF
+PASS, so ECO 1 stays not signed off until one is made (about three hours).

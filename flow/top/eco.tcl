@@ -1,4 +1,4 @@
-# Functional ECO on the routed top: the patch that flow/eco_diff.py wrote is
+# Functional ECO on the routed top: the patch that flow/eco_gates.py wrote is
 # built into the base database, placed beside its fan-in, routed, repaired
 # and filled, with every base cell held in place. ECO names the revision.
 
