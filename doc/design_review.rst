@@ -71,9 +71,12 @@ has not run yet.
        parity, raising ``opd_perr`` and leaving it unknown in a four-state run.
      - function
      - A 256-bit written-since-reset vector in the top enables the check.
-     - ``+test=parity`` (reads of never-written registers); four-state
-       simulation of the RTL and the synthesized netlist after reset
-       (``make own-four-state``)
+     - ``+test=parity`` (reads of never-written registers, and a read of
+       every register after each of two core resets with half of the rows
+       written again with an error, in a checkerboard of row group and row
+       offset: 128 errors are required, and none from a row that memory still
+       holds bad from before the reset); four-state simulation of the RTL and
+       the synthesized netlist after reset (``make own-four-state``)
    * - DR-07
      - With ``rst_n`` alone low the AXI slave took a write and answered OKAY
        while the register file dropped it. In the first cycle after release a

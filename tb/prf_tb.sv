@@ -3137,6 +3137,54 @@ module prf_tb;
     run_cycles(20);
   endtask
 
+  // Writeback of one row in every bank, with an error injected into the
+  // four commits. It waits for empty buffers, so the commits land together.
+  task automatic write_bad_row(int row);
+    bit ready;
+    ready = 1'b0;
+    while (!ready) begin
+      ready = 1'b1;
+      for (int b = 0; b < count_4; b++) begin
+        if (core_credit[b] == 0 || wbuf[b].size() > 0 || !tag_writable(row * 4 + b, cyc + 1)) begin
+          ready = 1'b0;
+        end
+      end
+      if (!ready) begin
+        tick();
+      end
+    end
+    drive_set_wb = 1'b1;
+    for (int b = 0; b < count_4; b++) begin
+      add_writeback(b, row * 4 + b);
+    end
+    inject_target = row * 4;
+    tick();
+    while (inject_target >= 0) begin
+      tick();
+    end
+  endtask
+
+  // Every register read once, two rows a cycle, and the errors counted
+  task automatic read_every_register(int expected_errors);
+    int errors_before;
+    run_cycles(6);
+    errors_before = total_perr_seen;
+    for (int pair = 0; pair < 32; pair++) begin
+      drive_set_rd = 1'b1;
+      for (int b = 0; b < count_4; b++) begin
+        drive.rd_valid[2 * b] = 1'b1;
+        drive.rd_tag[16 * b +: 8] = 8'(pair * 8 + b);
+        drive.rd_valid[2 * b + 1] = 1'b1;
+        drive.rd_tag[16 * b + 8 +: 8] = 8'(pair * 8 + 4 + b);
+      end
+      tick();
+    end
+    run_cycles(6);
+    if (total_perr_seen - errors_before != expected_errors) begin
+      fail($sformatf("bench: %0d parity errors in a read of every register, expected %0d", total_perr_seen - errors_before, expected_errors));
+    end
+  endtask
+
   task automatic test_parity();
     gen_ren = 0;
     gen_rd = 0;
@@ -3262,6 +3310,26 @@ module prf_tb;
         end
       end
       run_cycles(6);
+    end
+    // Written-since-reset decode, every register on both sides
+    // Every register first gets a bad word, which a core reset leaves in
+    // memory. After each reset, half of the rows are written again with an
+    // error, in a checkerboard of row group and row offset, and every register
+    // is read. The other half must not be checked, and each of its registers
+    // has written ones in its own group and at its own offset in others.
+    for (int row = 0; row < count_64; row++) begin
+      write_bad_row(row);
+    end
+    for (int half = 0; half < count_2; half++) begin
+      run_cycles(6);
+      core_reset_pulse(1'b0);
+      wait_core_ready();
+      for (int row = 0; row < count_64; row++) begin
+        if ((row / 8 + row % 8) % 2 == half) begin
+          write_bad_row(row);
+        end
+      end
+      read_every_register(128);
     end
     if (total_perr_seen == 0) begin
       fail("bench: no parity error was injected");
