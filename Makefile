@@ -262,7 +262,7 @@ OWN_DIR := build/own
 FLAT_TIMING := sta -no_splash -threads 4 -exit scripts/flat_timing.tcl
 FLAT_RUNS := func_SS shift_SS func_FF shift_FF
 
-.PHONY: own-checks own-checks-fail own-scan own-four-state own-flat own-targets
+.PHONY: own-checks own-checks-fail own-scan own-four-state own-flat own-targets path-search-time
 
 own-checks:
 	$(MAKE) --no-print-directory -k own-scan own-four-state own-flat own-targets
@@ -285,6 +285,15 @@ own-flat:
 	  grep -h '^flat_timing' $$log || tail -n 20 $$log; \
 	done; \
 	test $$failures -eq 0
+
+# Times the path searches of each top revision (explains the sign-off audits'
+# run times; judges nothing), one log a revision in build/own/paths
+path-search-time:
+	mkdir -p $(OWN_DIR)/paths
+	for dir in build/top build/eco1 build/eco2; do \
+	  DIR=$$dir sta -no_splash -threads 1 -exit scripts/path_search_time.tcl > $(OWN_DIR)/paths/$$(basename $$dir).log 2>&1 || exit 1; \
+	  grep '^path_search_time' $(OWN_DIR)/paths/$$(basename $$dir).log; \
+	done
 
 # Reads the register clock arrivals of the flat run at SS
 own-targets:
