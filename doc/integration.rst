@@ -36,8 +36,7 @@ lengthen top ``clk`` chains (``build/eco1/scan/chains.txt``): chain 1 from
 and its chains are the base's. The lane, the macros, the outline and every
 unchanged cell's place are the base's. ECO 1 adds 284 cells and moves none,
 ECO 2 adds or moves 141, against a budget of 300 each (``runs/eco.rst``).
-ECO 2 is signed off; ECO 1's whole run failed only the ``levels`` check,
-for want of the lane's own run in its build folder, and is to be run again. Each is proved equal to its patched RTL's netlist
+Both are signed off (ECO 2 at commit ab5feac, ECO 1 at 757543b). Each is proved equal to its patched RTL's netlist
 register by register. In ECO 1 the two winners of a bank take its bank
 ports in port order, as in the base, which is not seen at the pins.
 

@@ -8,9 +8,10 @@ Release 1.0 is the commit on which one ``make signoff`` from a clean
 checkout gives SIGNOFF PASS for ``prf_lane``, ``prf_top``, ``prf_top_eco1``
 and ``prf_top_eco2`` with every own check passing, and ``signoff run
 --release`` passes on each configuration. ``prf_lane``, ``prf_top`` and
-``prf_top_eco2`` have each passed a whole run on its own, and ``prf_top_eco1``
-every check of one but ``levels`` (below); no single ``make signoff`` has
-run all four on one commit yet, and no release run has been made. These notes give
+``prf_top_eco2`` and ``prf_top_eco1`` have each passed a whole run on its
+own (ECO 1 at commit 757543b); no single ``make signoff`` has run all four
+on one commit yet, and no release run has been made: one takes about six
+and a half hours on this machine (README, Status). These notes give
 the state of each revision as it stands, for an integrator who takes a
 revision before the release.
 
@@ -19,7 +20,8 @@ Revisions
 
 ``prf_lane`` (hardened lane partition), signed off
    SIGNOFF PASS in the closing run at commit 120b190, and again in a whole
-   run at commit 6950835 on a rebuilt machine, and at 3e38006 on another. 163.728 x 83.16 um, 46.2%
+   run at commit 6950835 on a rebuilt machine, at 3e38006 on another, and
+   at 916bb25 in a make signoff from a clean clone. 163.728 x 83.16 um, 46.2%
    utilization, setup +66.2 ps at SS, hold +14.8 ps at FF, 27.3 mW, static
    drop 0.58% (VDD) and 0.52% (VSS). No miss.
 
@@ -29,7 +31,7 @@ Revisions
    timing with the four lanes +51.5 ps setup and +11.9 ps hold, 132.9 mW
    with the lanes, static drop 0.72% and 0.71%. No miss.
 
-``prf_top_eco1`` (read arbitration loss bits), not signed off yet
+``prf_top_eco1`` (read arbitration loss bits), signed off
    A patch of 267 gates and 17 flops cut into the routed base database: it
    feeds the base's own arbitration the ports that still contend under the
    new order (commit a1d3d34, E5 in ``runs/eco.rst``); proved equal to its
@@ -39,8 +41,10 @@ Revisions
    ps), and failed ``levels``: the lane's own run had not been made in that
    build folder, which also left the lanes' power out of the run's figures.
    After the lane's run, a partial run of levels, power and ir on the same
-   layout passed all three (133.0 mW with the lanes); a whole run is still
-   to be made.
+   layout passed all three (133.0 mW with the lanes). A whole run at commit
+   757543b, after the lane's run in its build folder, gave SIGNOFF PASS
+   prf_top_eco1: 30 passed (setup +39.3 ps, hold +10.1 ps, 284 cells,
+   133.01 mW).
    Flow timing: setup +22.0 ps at SS (-247.8 ps with the patch routed,
    before repair), hold +11.9 ps at FF; repair changed 121 base cells to
    another threshold voltage and moved none. Own checks pass (scan shift

@@ -546,3 +546,116 @@ levels,power,ir --out build/signoff/prf_top_eco1_levels``)::
 So every check of ECO 1 has now passed on this layout, but in two runs: the
 whole run at a1d3d34 and this partial one. Only a whole run gives SIGNOFF
 PASS, so ECO 1 stays not signed off until one is made (about three hours).
+
+Sign-off of E5, second whole run
+--------------------------------
+
+A ``make signoff SIGNOFF_FLAGS="-j 12 --record"`` from a clean clone of
+commit 916bb25 with an empty build folder built every layout again (about 20
+minutes; the ECO 1 and ECO 2 layouts and proofs came out as before: ``make
+eq-layout-eco1`` and ``eq-layout-eco2`` 0 registers and 0 ports differ), then
+ran the lane (SIGNOFF PASS prf_lane, 28 passed, its figures the same as
+recorded; ``runs/signoff-lane.txt``) with every own check of the base and of
+both ECO revisions beside it. All of those passed (``build/own/checks.log``
+of that run)::
+
+    # base (own-checks)
+    scan_shift lane: PASS, 4 chains (build/lane/final.v)
+    scan_shift top: PASS, 20 chains (build/top/final.v with build/lane/final.v)
+    FOUR STATE PASS: 80 cycles, control outputs known from clk cycle 8 and axi_clk cycle 8
+    FOUR STATE PASS: 80 cycles, control outputs known from clk cycle 8 and axi_clk cycle 8
+    flat_timing final_func_SS: PASS, setup 51.5 ps, hold 32.5 ps, 0 unannotated nets
+    flat_timing final_shift_SS: PASS, setup 4498.1 ps, hold 36.4 ps, 0 unannotated nets
+    flat_timing final_func_FF: PASS, setup 249.1 ps, hold 11.9 ps, 0 unannotated nets
+    flat_timing final_shift_FF: PASS, setup 4713.4 ps, hold 12.5 ps, 0 unannotated nets
+    level_targets: PASS
+    # ECO 1 (own-checks-eco1)
+    scan_shift top: PASS, 20 chains (build/eco1/final.v with build/lane/final.v)
+    FOUR STATE PASS: 80 cycles, control outputs known from clk cycle 8 and axi_clk cycle 8
+    FOUR STATE PASS: 80 cycles, control outputs known from clk cycle 8 and axi_clk cycle 8
+    flat_timing final_func_SS: PASS, setup 23.4 ps, hold 32.5 ps, 0 unannotated nets
+    flat_timing final_shift_SS: PASS, setup 4498.1 ps, hold 36.4 ps, 0 unannotated nets
+    flat_timing final_func_FF: PASS, setup 248.5 ps, hold 11.9 ps, 0 unannotated nets
+    flat_timing final_shift_FF: PASS, setup 4711.1 ps, hold 12.2 ps, 0 unannotated nets
+    level_targets: PASS
+    # ECO 2 (own-checks-eco2)
+    scan_shift top: PASS, 20 chains (build/eco2/final.v with build/lane/final.v)
+    FOUR STATE PASS: 80 cycles, control outputs known from clk cycle 8 and axi_clk cycle 8
+    FOUR STATE PASS: 80 cycles, control outputs known from clk cycle 8 and axi_clk cycle 8
+    flat_timing final_func_SS: PASS, setup 21.0 ps, hold 32.5 ps, 0 unannotated nets
+    flat_timing final_shift_SS: PASS, setup 4498.1 ps, hold 36.4 ps, 0 unannotated nets
+    flat_timing final_func_FF: PASS, setup 249.1 ps, hold 11.9 ps, 0 unannotated nets
+    flat_timing final_shift_FF: PASS, setup 4713.7 ps, hold 12.3 ps, 0 unannotated nets
+    level_targets: PASS
+
+The ``prf_top`` run that followed was stopped 95 minutes in, with every
+check but its audits passed, since the remaining runs (``prf_top``'s
+audits, ECO 1's three hours, ECO 2) would not have ended in the time
+left. ECO 1's run was made instead, in the same build folder after the
+lane's run, at commit 757543b (the same design and layouts; the bench's
+parity run gained its directed part, and the path search timer was added),
+``signoff run signoff/prf_top_eco1.toml -j 12 --record`` (excerpt in
+``runs/signoff-eco1.txt``)::
+
+    PASS  frozen       6 of 6 items passed, 460 s
+    PASS  slack        36 of 36 items passed, 794 s
+    PASS  mutants      2 of 2 items passed, 800 s
+    PASS  power        4 of 4 items passed, 1088 s
+    PASS  lvs          7 of 7 items passed, 1172 s
+    PASS  ir           2 of 2 items passed, 1759 s
+    PASS  drc          3 of 3 items passed, 2447 s
+    PASS  exceptions   3 of 3 items passed, 9259 s
+    PASS  clocks       16 of 16 items passed, 9259 s
+    PASS  constrained  19 of 19 items passed, 9260 s
+    PASS  sdc          21 of 21 items passed, 9265 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: bench_read_rate=8 bench_write_rate=4 bench_alloc_rate=4 bench_cycles=1200 synth_cells=22217 die_area_um2=94225 core_area_um2=92334 cell_area_um2=4811.3 wire_length_um=5.4074e+05 power_mw=133.01 period_ns=1.1111 setup_slack_ns=0.039252 hold_slack_ns=0.010072 timed_endpoints=28122 exceptions=10 excepted_endpoints=8 max_delays_ns=13.333 eco_cells_added_or_moved=284
+    SIGNOFF PASS prf_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+So ECO 1 is signed off. The run took 2.6 hours, nearly all of it in the
+audits (9,265 s).
+
+Why ECO 1's sign-off run takes three hours
+------------------------------------------
+
+The ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` checks share one
+audit per mode, a single-threaded timing session that searches the paths
+from and to each port. It took 10,027 s on ECO 1 at a1d3d34 and 9,265 s at 757543b, 3,976 s on the
+base top (120b190, another machine) and 1,137 s on ECO 2 (ab5feac). ``make
+path-search-time`` (``scripts/path_search_time.tcl``, one thread, SS, mode
+func, on the layouts in this machine's build folder at commit 916bb25) times
+the same kinds of search on each revision; it judges nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Search
+     - base top
+     - ECO 1
+     - ECO 2
+   * - path arrivals stored after a full update
+     - 6,594,451
+     - 6,653,864
+     - 2,523,635
+   * - worst setup path of every endpoint (14,0xx paths)
+     - 9.0 s
+     - 8.6 s
+     - 1.2 s
+   * - from every input (2,101 paths)
+     - 20.1 s
+     - 19.2 s
+     - 9.1 s
+   * - ``clk`` to ``axi_clk`` (44 paths)
+     - 1.2 s
+     - 1.9 s
+     - 0.15 s
+
+So ECO 1 is not slower than the base: the base and ECO 1 keep 2.6 times the
+path arrivals of ECO 2, and each search from a port costs them 7 to 12
+times as much. Tags, tag groups and clock infos are the same in all three
+(25,7xx, 17,6xx and 8,6xx), so the difference lies in how many of them
+reach each pin. What in ECO 2's repair (its Vt swaps, sizes and buffers on
+the allocation loop) cuts the arrivals by 4 million was not found. The
+figures are from one run each on a machine that was also running a
+sign-off; the times vary with load, the counts do not.

@@ -205,9 +205,10 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - :doc:`eco`
    * - eco1-E5
      - top, ECO 1
-     - a1d3d34
-     - final, proved; own checks pass; whole sign-off SIGNOFF FAIL on
-       ``levels`` alone (no lane run in the build folder), 29 passed
+     - a1d3d34 (layout), 757543b (sign-off)
+     - final, proved; own checks pass; whole sign-off SIGNOFF PASS (30
+       passed) at 757543b; at a1d3d34 it had failed ``levels`` alone (no
+       lane run in the build folder)
      - +39.3 (sign-off), +22.0 (flow)
      - 0
      - +10.1 (sign-off), +11.9 (flow, FF)

@@ -36,20 +36,20 @@ prf_top_eco1,bench_alloc_rate,4
 prf_top_eco1,bench_cycles,1200
 prf_top_eco1,bench_read_rate,8
 prf_top_eco1,bench_write_rate,4
-prf_top_eco1,cell_area_um2,4850.58
+prf_top_eco1,cell_area_um2,4811.34
 prf_top_eco1,core_area_um2,92334.1
 prf_top_eco1,die_area_um2,94224.6
-prf_top_eco1,eco_cells_added_or_moved,1290
+prf_top_eco1,eco_cells_added_or_moved,284
 prf_top_eco1,excepted_endpoints,8
 prf_top_eco1,exceptions,10
-prf_top_eco1,hold_slack_ns,0.0049
+prf_top_eco1,hold_slack_ns,0.010072
 prf_top_eco1,max_delays_ns,13.3333
 prf_top_eco1,period_ns,1.11111
-prf_top_eco1,power_mw,133.558
-prf_top_eco1,setup_slack_ns,0.029563
-prf_top_eco1,synth_cells,22017
-prf_top_eco1,timed_endpoints,28124
-prf_top_eco1,wire_length_um,565664
+prf_top_eco1,power_mw,133.008
+prf_top_eco1,setup_slack_ns,0.039252
+prf_top_eco1,synth_cells,22217
+prf_top_eco1,timed_endpoints,28122
+prf_top_eco1,wire_length_um,540741
 prf_top_eco2,bench_alloc_rate,4
 prf_top_eco2,bench_cycles,1200
 prf_top_eco2,bench_read_rate,8
