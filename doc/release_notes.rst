@@ -65,4 +65,6 @@ Revisions
    ps setup and +11.9 ps hold, level targets).
 
 What differs between the revisions is in ``doc/integration.rst``; the ECO
-runs are in ``runs/eco.rst``, and what stays open in ``signoff/pending``.
+runs are in ``runs/eco.rst``. Nothing is pending in sign-off; the one listed
+weakness, of a patch search that neither ECO uses, is in the README (Known
+weaknesses).
