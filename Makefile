@@ -262,7 +262,7 @@ OWN_DIR := build/own
 FLAT_TIMING := sta -no_splash -threads 4 -exit scripts/flat_timing.tcl
 FLAT_RUNS := func_SS shift_SS func_FF shift_FF
 
-.PHONY: own-checks own-checks-fail own-scan own-four-state own-flat own-targets path-search-time
+.PHONY: own-checks own-checks-fail own-scan own-four-state own-flat own-targets path-search-time arrival-counts
 
 own-checks:
 	$(MAKE) --no-print-directory -k own-scan own-four-state own-flat own-targets
@@ -294,6 +294,20 @@ path-search-time:
 	  DIR=$$dir sta -no_splash -threads 1 -exit scripts/path_search_time.tcl > $(OWN_DIR)/paths/$$(basename $$dir).log 2>&1 || exit 1; \
 	  grep '^path_search_time' $(OWN_DIR)/paths/$$(basename $$dir).log; \
 	done
+
+# Counts the arrivals kept at every pin of each top revision, and where the
+# base and ECO 1 keep more than ECO 2; explains run times, judges nothing
+ARRIVAL_PINS := _31503_/Y _31503_/A2 _31503_/B2 _31492_/Y
+arrival-counts:
+	mkdir -p $(OWN_DIR)/arrivals
+	for dir in build/top build/eco1 build/eco2; do \
+	  name=$$(basename $$dir); \
+	  DIR=$$dir OUT=$(OWN_DIR)/arrivals/$$name.txt PINS="$(ARRIVAL_PINS)" sta -no_splash -threads 1 -exit scripts/arrival_counts.tcl \
+	    > $(OWN_DIR)/arrivals/$$name.log 2>&1 || { tail -n 5 $(OWN_DIR)/arrivals/$$name.log; exit 1; }; \
+	  grep '^arrival_counts' $(OWN_DIR)/arrivals/$$name.log; \
+	done
+	python3 scripts/arrival_compare.py $(OWN_DIR)/arrivals/top.txt $(OWN_DIR)/arrivals/eco2.txt
+	python3 scripts/arrival_compare.py $(OWN_DIR)/arrivals/eco1.txt $(OWN_DIR)/arrivals/eco2.txt
 
 # Reads the register clock arrivals of the flat run at SS
 own-targets:

@@ -655,7 +655,49 @@ So ECO 1 is not slower than the base: the base and ECO 1 keep 2.6 times the
 path arrivals of ECO 2, and each search from a port costs them 7 to 12
 times as much. Tags, tag groups and clock infos are the same in all three
 (25,7xx, 17,6xx and 8,6xx), so the difference lies in how many of them
-reach each pin. What in ECO 2's repair (its Vt swaps, sizes and buffers on
-the allocation loop) cuts the arrivals by 4 million was not found. The
-figures are from one run each on a machine that was also running a
-sign-off; the times vary with load, the counts do not.
+reach each pin. The figures are from one run each on a machine that was
+also running a sign-off; the times vary with load, the counts do not.
+
+Where the arrivals go
+~~~~~~~~~~~~~~~~~~~~~
+
+``make arrival-counts`` (``scripts/arrival_counts.tcl`` and
+``scripts/arrival_compare.py``, one thread, SS, mode func, on the same
+layouts of this machine's build folder, built at commit 916bb25; run after
+commit 9daa0b5)
+counts the arrivals that the timer keeps at every pin, checks that they add
+up to its own total, and prints where the base keeps more than ECO 2. It
+judges nothing. Its results:
+
+- The base keeps more arrivals than ECO 2 on 8,016 pins and fewer on 2,658;
+  the net difference is 4,074,127 of the 4,070,816 by which the totals
+  differ. ECO 1 against ECO 2: 13,967 pins more, 3,189 fewer, 4,120,145 net.
+- The difference starts at the AO221 gates of the allocation loop at level
+  460, nearest the inputs first: ``_31503_/Y`` keeps 1,328 arrivals in the
+  base and 72 in ECO 2, ``_31492_/Y`` 1,295 against 85, ``_31494_/Y`` 1,263
+  against 64. Their inputs keep the same counts in all three revisions
+  (``_31503_/A2``: 398 and 713 late arrivals, rise and fall, in the base,
+  396 and 714 in ECO 2).
+- At ``_31503_/Y`` the base's 391 late rising arrivals lie between 768.4
+  and 817.7 ps, within 50 ps of one another. In ECO 2 the floor's path
+  through the occupancy register (``eco2_cell_3``, ``eco2_cell_5`` and
+  three repair buffers into ``_31489_``, ``_31491_``, ``_31503_``) arrives
+  there at 849.9 ps, and 40 arrivals between 803.3 and 849.9 ps are left.
+
+The cause, from these counts and from an excerpt of OpenSTA's arrival
+search that was read (its pruning of arrivals under clock reconvergence
+pessimism removal; the whole function was not read): with
+propagated clocks, OpenSTA keeps at each pin one arrival for each launching
+clock pin, because clock reconvergence pessimism removal credits each
+launch differently. It drops an arrival only when the latest one, moved by
+its largest possible credit, is still later. On the allocation loop's worst
+path that credit is 39.5 ps. In the base and in ECO 1 the launches that
+merge in the loop's AO221 gates arrive within about that credit of one
+another, so each gate keeps one arrival per launching register, over a
+thousand, and passes them on through the loop's fan-out. ECO 2's floor
+adds a path that arrives 30 to 45 ps after the rest, so the timer drops
+most of them at the first gate where it joins. Every search from a port
+then walks 2.6 times fewer arrivals in ECO 2. Nothing in the base is wrong
+by this: it is a cost of the timer's exact reconvergence credit on a wide
+loop whose paths arrive close together. The base and its revisions stay as
+signed off, and their audits keep the longer run time.
