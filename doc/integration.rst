@@ -7,12 +7,12 @@ behaviour is in *Navigatrix-PRF interface*, and the floorplan and clocking in
 commit 120b190 (top layout T12, lane layout L8, ``runs/closure.rst``) unless a
 row says otherwise.
 
-The hand-off is release 1.0, commit 9daa0b5: ``make handoff`` on a clean
+The hand-off is built from commit 9daa0b5, the candidate for release 1.0
+(release 1.0 is not made; README, Status): ``make handoff`` on a clean
 checkout of it builds the views of every revision below (run once so on
 this machine, with an empty build folder: exit status 0 in 47 minutes,
-layouts included). The release run
-rebuilt the same layouts as the runs these figures come from
-(``runs/release-1.0.rst``).
+layouts included). The release run on that commit rebuilt the same
+layouts as the runs these figures come from (``runs/release-1.0.rst``).
 
 Revisions
 ---------

@@ -6,14 +6,21 @@ Release 1.0 is not made
 
 Release 1.0 is the commit on which one ``make signoff`` from a clean
 checkout gives SIGNOFF PASS for ``prf_lane``, ``prf_top``, ``prf_top_eco1``
-and ``prf_top_eco2`` with every own check passing, and ``signoff run
---release`` passes on each configuration. ``prf_lane``, ``prf_top`` and
-``prf_top_eco2`` and ``prf_top_eco1`` have each passed a whole run on its
-own (ECO 1 at commit 757543b); no single ``make signoff`` has run all four
-on one commit yet, and no release run has been made: one takes about six
-and a half hours on this machine (README, Status). These notes give
-the state of each revision as it stands, for an integrator who takes a
-revision before the release.
+and ``prf_top_eco2`` with every own check passing, each configuration's run
+made with ``--release``. The release run of the candidate, commit 9daa0b5
+(``runs/release-1.0.rst``, verdict lines in ``runs/release-1.0.txt``),
+passed every own check and gave:
+
+- ``SIGNOFF PASS prf_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+- ``SIGNOFF PASS prf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+- ``prf_top_eco1``: no verdict; its run was stopped in its audits after 1 h
+  51 min, since they would have ended after the working session, with the
+  26 checks that had ended passed
+- ``SIGNOFF PASS prf_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults``
+
+One such run takes about eight and a half hours on this machine (README,
+Status). These notes give the state of each revision, for an integrator who
+takes a revision before the release; the hand-off is built from 9daa0b5.
 
 Revisions
 ---------
@@ -65,6 +72,6 @@ Revisions
    ps setup and +11.9 ps hold, level targets).
 
 What differs between the revisions is in ``doc/integration.rst``; the ECO
-runs are in ``runs/eco.rst``. Nothing is pending in sign-off; the one listed
+runs are in ``runs/eco.rst``. What stays open is in ``signoff/pending``; the one listed
 weakness, of a patch search that neither ECO uses, is in the README (Known
 weaknesses).

@@ -217,3 +217,15 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - 284 added, 0 moved
      - 4,811.3 of cells
      - :doc:`eco`
+   * - release-1.0
+     - lane, top, ECO 1, ECO 2
+     - 9daa0b5 (clean clone, empty build folder)
+     - ``make signoff`` with ``--release``: lane and top SIGNOFF PASS, ECO 1 stopped in its audits (26 ended checks passed), ECO 2 SIGNOFF PASS prf_top_eco2; own checks pass
+     - +66.2 lane, +56.4 top (sign-off)
+     - 0
+     - +14.8 lane, +10.1 top (sign-off)
+     - 0
+     - 0
+     - n/a
+     - as recorded
+     - :doc:`release-1.0`
