@@ -7,6 +7,12 @@ sides, so the scan chains are outside the claim; the shift simulation covers
 them. The lane is proved on its placed netlist. The top, and each ECO revision
 of it given by --rtl, --netlist, --hints and --work, is proved on its
 synthesized netlist, with the lanes and macros compared at their pins.
+
+"equivalence.py registers" proves two netlists of the top equal register by
+register (registers paired by name): an ECO's patched or routed netlist
+against the ECO's synthesized one. It exits 0 when they are equal, 1 with the
+differing registers and pins listed in WORK/differences.txt, and 2 when
+eqcheck gives no answer.
 """
 
 import argparse
@@ -88,7 +94,87 @@ def verdict_of(report):
     return verdict, f"{first.get('golden')} in frame {first.get('frames')}"
 
 
+def prove_registers(work, golden, candidate, liberty, threads):
+    """Differing registers, and output ports and macro or lane pins (INSTANCE.PIN),
+    of the candidate against the golden netlist, or None for want of an answer."""
+    work = os.path.realpath(work)
+    inputs = os.path.join(work, "in")
+    os.makedirs(inputs, exist_ok=True)
+    for source, name in ((golden, "golden.v"), (candidate, "candidate.v")):
+        with open(source) as handle:
+            text = without_port(handle.read(), "scan_out")
+        with open(os.path.join(inputs, name), "w") as handle:
+            handle.write(text)
+    report = os.path.join(work, "report.json")
+    if os.path.exists(report):
+        os.remove(report)
+    job = [
+        "input_paths: [in/golden.v, in/candidate.v]",
+        "verilog_design1_top: prf_top",
+        "verilog_design2_top: prf_top",
+        "liberty_files: [" + ", ".join(f"'{os.path.realpath(lib)}'" for lib in liberty) + "]",
+        "ignored_cells: [TAPCELL_ASAP7_75t_L]",
+        "registers: paired",
+        "clock: [clk, axi_clk]",
+        # Two clocks: eqcheck gives no answer under its pulse rule
+        "control_rule: off",
+        "constants: {scan_en: 0}",
+        f"threads: {threads}",
+        f"budget_wall_s: {WALL_SECONDS}",
+        "max_reported_differences: 4000",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    with open(os.path.join(work, "job.yaml"), "w") as handle:
+        handle.write("\n".join(job) + "\n")
+    with open(os.path.join(work, "eqcheck.out"), "w") as output:
+        result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work, stdout=output,
+                                stderr=subprocess.STDOUT)
+    if result.returncode == 0:
+        return set(), set()
+    if result.returncode != 1 or not os.path.exists(report):
+        print(f"register proof: no answer (eqcheck exit {result.returncode}, {work})")
+        return None
+    with open(report) as handle:
+        differences = (json.load(handle).get("comparison") or {}).get("differences") or []
+    if not differences:
+        print(f"register proof: a difference was found but none named ({work})")
+        return None
+    registers, ports = set(), set()
+    for difference in differences:
+        point = str(difference.get("golden"))
+        if point.endswith(":data"):
+            registers.add(point[:-len(":data")])
+        else:
+            ports.add(point)
+    return registers, ports
+
+
+def registers_main(argv):
+    parser = argparse.ArgumentParser(prog="equivalence.py registers")
+    parser.add_argument("--golden", required=True, help="the ECO revision's synthesized netlist")
+    parser.add_argument("--candidate", required=True, help="the patched or routed netlist")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty of every cell of both")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--work", required=True, help="folder of the proof")
+    arguments = parser.parse_args(argv)
+    found = prove_registers(arguments.work, arguments.golden, arguments.candidate, arguments.liberty,
+                            arguments.threads)
+    if found is None:
+        sys.exit(2)
+    registers, ports = found
+    points = sorted(registers | ports)
+    with open(os.path.join(os.path.realpath(arguments.work), "differences.txt"), "w") as handle:
+        handle.write("".join(f"{point}\n" for point in points))
+    print(f"register proof: {len(registers)} registers and {len(ports)} ports differ")
+    for point in points:
+        print(f"register proof: differs: {point}")
+    sys.exit(1 if points else 0)
+
+
 def main():
+    if sys.argv[1:2] == ["registers"]:
+        registers_main(sys.argv[2:])
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--rtl", nargs="+", help="sources in place of rtl/*.sv")
