@@ -16,8 +16,8 @@ ECO_PROOF_LIBERTY = $(foreach vt,LVT RVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(v
 
 # Proof of the routed ECO netlist against the ECO's synthesized netlist,
 # register by register: the layout added nothing that changes a function
-eco_layout_proof = python3 flow/eco_diff.py --prove-only --eco build/$(1)/synth/prf_top.v --base build/$(1)/final.v \
-  --proof-liberty $(ECO_PROOF_LIBERTY) --threads 4 --out build/$(1)/layout_proof/none
+eco_layout_proof = $(REGISTER_PROOF) --golden build/$(1)/synth/prf_top.v --candidate build/$(1)/final.v \
+  --liberty $(ECO_PROOF_LIBERTY) --threads 4 --work build/$(1)/layout_proof
 
 # Layout ECO on the routed base, to the final database, DEF, netlist and SPEF
 ECO_SPREAD_eco1 := wirelength
@@ -42,34 +42,34 @@ ECO_BASE = build/top/synth/prf_top.v build/top/final.odb build/top/final.v build
 
 gates-eco1: final-top
 	mkdir -p build/eco1/gates
-	$(STAMP) build/eco1/stamps/gates build/top/final.v eco/eco1/arb_gates.py flow/eco_diff.py -- \
+	$(STAMP) build/eco1/stamps/gates build/top/final.v eco/eco1/arb_gates.py flow/eco_netlist.py -- \
 	  '$(call logged,python3 eco/eco1/arb_gates.py --base build/top/final.v --liberty $(ECO_LIBERTY) \
 	    --netlist build/eco1/gates/prf_eco1_arb.v --cut build/eco1/gates/cut.txt,build/eco1/gates/gates.log)'
 
 patch-eco1: synth-eco1 final-top gates-eco1
 	$(STAMP) build/eco1/stamps/patch build/eco1/synth/prf_top.v build/eco1/gates/prf_eco1_arb.v build/eco1/gates/cut.txt \
-	  $(ECO_BASE) flow/eco_gates.py flow/eco_diff.py tools/equivalence.py -- \
+	  $(ECO_BASE) flow/eco_gates.py flow/eco_netlist.py $(REGISTER_PROOF_SCRIPT) -- \
 	  '$(call logged,python3 flow/eco_gates.py --base build/top/final.v --gates build/eco1/gates/prf_eco1_arb.v \
 	    --cut build/eco1/gates/cut.txt --eco build/eco1/synth/prf_top.v --liberty $(ECO_LIBERTY) \
-	    --proof-liberty $(ECO_PROOF_LIBERTY) --threads 4 --prefix eco1 --out build/eco1/patch.txt,build/eco1/patch.log)'
+	    --proof-liberty $(ECO_PROOF_LIBERTY) --prove "$(REGISTER_PROOF)" --threads 4 --prefix eco1 \
+	    --out build/eco1/patch.txt,build/eco1/patch.log)'
 
-# ECO 2's patch is its own gate module (eco/eco2/floor.sv), cut into the
-# base where eco/eco2/cut.txt says and proved as above: flow/eco_diff.py
-# found no proved patch for it (runs/eco.rst, E4)
+# ECO 2's patch is its own gate module (eco/eco2/floor.sv), synthesized
+# alone, cut into the base where eco/eco2/cut.txt says and proved as above
 eco_gates_patch = $(call logged,python3 flow/eco_gates.py --base build/top/final.v --gates build/$(1)/gates/$(2).v \
   --cut eco/$(1)/cut.txt --eco build/$(1)/synth/prf_top.v --liberty $(ECO_LIBERTY) --proof-liberty $(ECO_PROOF_LIBERTY) \
-  --threads 4 --prefix $(1) --out build/$(1)/patch.txt,build/$(1)/patch.log)
+  --prove "$(REGISTER_PROOF)" --threads 4 --prefix $(1) --out build/$(1)/patch.txt,build/$(1)/patch.log)
 
 .PHONY: gates-eco2
 
 gates-eco2:
 	mkdir -p build/eco2/gates
-	$(STAMP) build/eco2/stamps/gates eco/eco2/floor.sv flow/eco_gates.tcl flow/common/kit.tcl -- \
-	  '$(call logged,gatesyn flow/eco_gates.tcl prf_eco2_floor build/eco2/gates eco/eco2/floor.sv,build/eco2/gates/gates.log)'
+	$(STAMP) build/eco2/stamps/gates eco/eco2/floor.sv $(GATE_SYNTHESIS_SCRIPT) flow/common/kit.tcl -- \
+	  '$(call logged,$(GATE_SYNTHESIS) prf_eco2_floor build/eco2/gates eco/eco2/floor.sv,build/eco2/gates/gates.log)'
 
 patch-eco2: synth-eco2 final-top gates-eco2
 	$(STAMP) build/eco2/stamps/patch build/eco2/synth/prf_top.v build/eco2/gates/prf_eco2_floor.v eco/eco2/cut.txt \
-	  $(ECO_BASE) flow/eco_gates.py flow/eco_diff.py tools/equivalence.py -- '$(call eco_gates_patch,eco2,prf_eco2_floor)'
+	  $(ECO_BASE) flow/eco_gates.py flow/eco_netlist.py $(REGISTER_PROOF_SCRIPT) -- '$(call eco_gates_patch,eco2,prf_eco2_floor)'
 
 final-eco1: patch-eco1
 	$(STAMP) build/eco1/stamps/final build/eco1/patch.txt $(ECO_BASE) $(FLOW_COMMON) flow/top/eco.tcl \
@@ -91,12 +91,12 @@ eq-layout-eco1 eq-layout-eco2: eq-layout-eco%: final-eco%
 # The proof must find the routed base unequal to the ECO 1 netlist, and must
 # not pass it against the ECO 2 netlist, whose new registers have no partner
 eq-layout-fails: final-top synth-eco1 synth-eco2
-	! python3 flow/eco_diff.py --prove-only --eco build/eco1/synth/prf_top.v --base build/top/final.v \
-	  --proof-liberty $(ECO_PROOF_LIBERTY) --threads 4 --out build/eco1/base_proof/none > build/eco1/base_proof.log 2>&1
-	grep -E '^eco_diff: proof layout: ([1-9][0-9]* registers|0 registers and [1-9][0-9]* ports)' build/eco1/base_proof.log
-	! python3 flow/eco_diff.py --prove-only --eco build/eco2/synth/prf_top.v --base build/top/final.v \
-	  --proof-liberty $(ECO_PROOF_LIBERTY) --threads 4 --out build/eco2/base_proof/none > build/eco2/base_proof.log 2>&1
-	grep -E '^eco_diff: (proof layout: ([1-9][0-9]* registers|0 registers and [1-9][0-9]* ports)|the proof gave no answer)' build/eco2/base_proof.log
+	! $(REGISTER_PROOF) --golden build/eco1/synth/prf_top.v --candidate build/top/final.v \
+	  --liberty $(ECO_PROOF_LIBERTY) --threads 4 --work build/eco1/base_proof > build/eco1/base_proof.log 2>&1
+	grep -E '^register proof: ([1-9][0-9]* registers|0 registers and [1-9][0-9]* ports)' build/eco1/base_proof.log
+	! $(REGISTER_PROOF) --golden build/eco2/synth/prf_top.v --candidate build/top/final.v \
+	  --liberty $(ECO_PROOF_LIBERTY) --threads 4 --work build/eco2/base_proof > build/eco2/base_proof.log 2>&1
+	grep -E '^register proof: (([1-9][0-9]* registers|0 registers and [1-9][0-9]* ports)|no answer)' build/eco2/base_proof.log
 
 # Hand-off: netlist, SPEF by corner, GDS and the lengthened scan chains
 eco1 eco2: eco%: gds-eco%
@@ -149,17 +149,17 @@ signoff-eco1 signoff-eco2: signoff-eco%: gds-eco% eq-layout-eco%
 eco-gates-fails: synth-eco2 final-top synth-eco1 gates-eco1
 	mkdir -p build/eco2/gates_wrong build/eco2/wrong
 	sed 's/CAP_FLOOR = 40/CAP_FLOOR = 41/' eco/eco2/floor.sv > build/eco2/gates_wrong/floor_41.sv
-	gatesyn flow/eco_gates.tcl prf_eco2_floor build/eco2/gates_wrong build/eco2/gates_wrong/floor_41.sv > build/eco2/gates_wrong/gates.log 2>&1
+	$(GATE_SYNTHESIS) prf_eco2_floor build/eco2/gates_wrong build/eco2/gates_wrong/floor_41.sv > build/eco2/gates_wrong/gates.log 2>&1
 	! python3 flow/eco_gates.py --base build/top/final.v --gates build/eco2/gates_wrong/prf_eco2_floor.v \
 	  --cut eco/eco2/cut.txt --eco build/eco2/synth/prf_top.v --liberty $(ECO_LIBERTY) --proof-liberty $(ECO_PROOF_LIBERTY) \
-	  --threads 4 --prefix eco2 --out build/eco2/wrong/patch.txt > build/eco2/wrong/patch.log 2>&1
+	  --prove "$(REGISTER_PROOF)" --threads 4 --prefix eco2 --out build/eco2/wrong/patch.txt > build/eco2/wrong/patch.log 2>&1
 	grep -E '^eco_gates: proof: [1-9][0-9]* registers' build/eco2/wrong/patch.log
 	test ! -e build/eco2/wrong/patch.txt
 	mkdir -p build/eco1/wrong
 	sed '0,/NOR2x2_ASAP7_75t_R/s//AND2x2_ASAP7_75t_R/' build/eco1/gates/prf_eco1_arb.v > build/eco1/wrong/prf_eco1_arb.v
 	! python3 flow/eco_gates.py --base build/top/final.v --gates build/eco1/wrong/prf_eco1_arb.v \
 	  --cut build/eco1/gates/cut.txt --eco build/eco1/synth/prf_top.v --liberty $(ECO_LIBERTY) --proof-liberty $(ECO_PROOF_LIBERTY) \
-	  --threads 4 --prefix eco1 --out build/eco1/wrong/patch.txt > build/eco1/wrong/patch.log 2>&1
+	  --prove "$(REGISTER_PROOF)" --threads 4 --prefix eco1 --out build/eco1/wrong/patch.txt > build/eco1/wrong/patch.log 2>&1
 	grep -E '^eco_gates: proof: [1-9][0-9]* registers' build/eco1/wrong/patch.log
 	test ! -e build/eco1/wrong/patch.txt
 

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Patch records from an ECO's own gate module, cut into the routed base, and their proof.
 
-The gate module (synthesized by flow/eco_gates.tcl) is copied into the base
-cell for cell. A cut file names what its ports meet in the base:
+The gate module (synthesized on its own with the block's cells) is copied
+into the base cell for cell. A cut file names what its ports meet in the base:
 
     input  PORT_BIT REFERENCE   the module input reads that base pin
     output PORT_BIT REFERENCE   the logic loads of the base net on that pin
@@ -15,19 +15,21 @@ load:INSTANCE:PIN, which alone reads the module output.
 
 Flops of the module keep their names, which must be those of the ECO
 netlist's new registers, and become scan flops of the clock that their CLK
-port meets; the layout stitches them into a chain. The patched netlist is then proved register by
-register against the ECO's synthesized netlist (eqcheck, as flow/eco_diff.py
-does), and the records are written only if that proof holds.
+port meets; the layout stitches them into a chain. The patched netlist is
+then proved register by register against the ECO's synthesized netlist by the
+command that --prove gives, and the records are written only if that proof
+holds.
 """
 
 import argparse
 import re
+import shlex
+import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_diff import (SCAN_PINS, SEQUENTIAL, Netlist, apply_records, database_name, prove,  # noqa: E402
-                      read_liberty, write_netlist)
+from eco_netlist import SCAN_PINS, SEQUENTIAL, Netlist, apply_records, database_name, read_liberty, write_netlist  # noqa: E402
 
 
 def read_cut(path):
@@ -77,6 +79,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="standard cell Liberty, one threshold voltage")
     parser.add_argument("--proof-liberty", nargs="+", required=True, help="Liberty of every cell of the routed base")
     parser.add_argument("--prefix", required=True, help="name prefix of new cells")
+    parser.add_argument("--prove", required=True,
+                        help="register-by-register proof command, given --golden, --candidate, --liberty, --threads "
+                             "and --work; exit 0 equal, 1 different")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", required=True, help="patch file")
     arguments = parser.parse_args()
@@ -154,16 +159,19 @@ def main():
     # Proof of the patched base against the ECO netlist
     work = Path(arguments.out).parent / "proof"
     work.mkdir(parents=True, exist_ok=True)
-    cells, assigns = apply_records(base, records)
     patched = work / "patched_gates.v"
-    write_netlist(patched, arguments.base, cells, assigns, base.outputs)
-    registers, ports = prove(work / "attempt_gates", arguments.eco, patched, arguments.proof_liberty,
-                             arguments.threads)
-    print(f"eco_gates: proof: {len(registers)} registers and {len(ports)} ports differ")
-    for point in sorted(registers | ports):
-        print(f"eco_gates: differs: {point}")
-    if registers or ports:
+    write_netlist(patched, arguments.base, apply_records(base, records))
+    command = shlex.split(arguments.prove) + [
+        "--golden", arguments.eco, "--candidate", str(patched), "--liberty", *arguments.proof_liberty,
+        "--threads", str(arguments.threads), "--work", str(work / "attempt_gates")]
+    result = subprocess.run(command)
+    if result.returncode == 1:
+        differences = (work / "attempt_gates" / "differences.txt").read_text().split()
+        print(f"eco_gates: proof: {len(differences)} registers or ports differ")
         sys.exit(1)
+    if result.returncode:
+        sys.exit(f"eco_gates: the proof gave no answer (exit {result.returncode})")
+    print("eco_gates: proof: 0 registers and 0 ports differ")
 
     summary = (f"{len(flops)} new registers, {len(logic)} new gates from {arguments.gates}, "
                f"{rewired} base pins rewired")

@@ -44,7 +44,8 @@ first whole sign-off (``signoff run signoff/prf_top_eco1.toml`` on that
 commit) failed ``equiv`` and ``rtl``: four registers,
 ``u_read_arb.ctl_rd_en[0,1,3,5]``, differed from the patched RTL. On this
 machine the same patches were compared with their ECO netlists register by
-register (eqcheck, registers paired by name, ``scan_en`` held at 0): ECO 1
+register (with the equivalence checker, registers paired by name, ``scan_en``
+held at 0): ECO 1
 differed at those 4 registers, ECO 2 at 87 points (``gnt_tag``,
 ``occupancy``, ``youngest``, ``oldest``, ``gnt_valid`` of the allocator).
 
@@ -74,7 +75,7 @@ Fixes, all in ``flow/eco_diff.py``:
   with that, the base and ECO ``ctl_rd_en`` differ on 1 to 92 patterns;
 - a proof: the patch is applied to that netlist in Python, written out, and
   compared register by register with the ECO's synthesized netlist by
-  eqcheck. Endpoints found wrong take fresh copies of their ECO cones. A
+  the equivalence checker. Endpoints found wrong take fresh copies of their ECO cones. A
   search finds how many of the cone's nets nearest the endpoints must be
   copied so that the proof holds; the rest of the cone reads the patch's
   nets as before. The stage fails if no copy passes;
@@ -273,17 +274,18 @@ up to all of the wrong endpoints' cone nets, still left 62 ``bank_rows``
 registers wrong (``build/eco2/patch.log`` of that run). The cause was not
 found; a likely one is a base net that matched an ECO net on all 32,768
 random patterns without being equal to it, which a fresh cone still reads.
-This stays a listed weakness of ``flow/eco_diff.py``.
+Neither ECO uses that search since E4 and E5, and it was later removed
+from the flow (E6).
 
 ECO 2's patch is therefore its own gate module, ``eco/eco2/floor.sv``: it
 reads the inverted outputs of the occupancy and room registers and gives the
-inverted ``room_open``. ``flow/eco_gates.tcl`` synthesizes it with the
-block's cells and rules (29 cells), and ``flow/eco_gates.py`` cuts it into
+inverted ``room_open``. Synthesis builds it alone with the block's cells
+and rules (29 cells), and ``flow/eco_gates.py`` cuts it into
 the routed base where ``eco/eco2/cut.txt`` says: the allocation loop's loads
 of each room register, through the base's buffers, read the module's output;
 the room registers' scan outputs keep their nets. The patched netlist is
 proved register by register against the ECO netlist before the layout
-(eqcheck, as E2): 0 registers and 0 ports differ. ``make eco-gates-fails``
+(as in E2): 0 registers and 0 ports differ. ``make eco-gates-fails``
 shows the same proof failing with a floor of 41 (85 registers differ).
 
 Results of E4, from the flow's own timing (``build/eco2/final.log``,

@@ -17,7 +17,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "flow"))
-from eco_diff import Netlist, read_liberty  # noqa: E402
+from eco_netlist import Netlist, read_liberty  # noqa: E402
 
 PORTS = 8
 FLAVOUR = "_ASAP7_75t_R"
