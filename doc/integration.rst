@@ -54,6 +54,48 @@ top's pins comes from each revision's own views (``build/handoff/base``,
 have not been compared between revisions. The scan chain order differs (``chains.txt`` beside
 each revision's database): a tester program is made per revision.
 
+Where the patches sit
+~~~~~~~~~~~~~~~~~~~~~
+
+Each picture is drawn from the revision's own routed DEF by ``make
+picture-eco1`` or ``picture-eco2`` (``flow/eco_picture.py``) and copied to
+``doc/images``. Standard cells are grey (fill and tap cells are left out),
+the lanes and checkpoint memories are outlined boxes, the free pool's
+registers (``u_alloc.*``) are green and the read arbitration's registers
+(``u_read_arb*``) blue. Over them, the ECO's patch cells are red, the repair
+buffers of the ECO stage orange, resized cells yellow and moved cells
+magenta. In the whole-top pictures every marked cell is drawn at least 3 um
+square, so that it shows; the region pictures draw cells at their size.
+
+ECO 1's 284 patch cells (267 gates and the 17 loss-bit flops) form one
+cluster in the south strip below the west half of ``u_lane1``, between x =
+256 and 349 um and y = 12 and 34 um, running into the read arbitration's
+registers at its east end. Its 121 resized cells (threshold voltage only)
+sit mostly among those registers, with a few along the south strip to the
+west. The main free pool, east of the checkpoint memories, is about 150 um
+west of the patch; a second group of free-pool registers sits south of the
+channel between ``u_lane1`` and ``u_lane2``.
+
+.. image:: images/top_eco1_final.png
+   :alt: ECO 1 on the whole top, its patch cells in one cluster south of u_lane1
+
+.. image:: images/top_eco1_patch.png
+   :alt: ECO 1's patch region below u_lane1, patch cells beside the read arbitration's registers
+
+ECO 2's 29 patch gates sit in the rows just below ``u_lane1``, about 45 um
+east of its west edge (x = 280 to 289 um), with two single gates further
+west below ``u_lane0`` and ``u_lane1``; the one moved cell is beside the
+cluster. Its 111 repair buffers run along the whole south strip, bunched
+near the patch and over the second free-pool group, and three of its four
+resized cells are at the east edge of the checkpoint memories, inside the
+main free pool.
+
+.. image:: images/top_eco2_final.png
+   :alt: ECO 2 on the whole top, patch gates below u_lane1 and repair buffers along the south strip
+
+.. image:: images/top_eco2_patch.png
+   :alt: ECO 2's patch region below u_lane0 and u_lane1
+
 Views
 -----
 

@@ -163,10 +163,17 @@ eco-gates-fails: synth-eco2 final-top synth-eco1 gates-eco1
 	grep -E '^eco_gates: proof: [1-9][0-9]* registers' build/eco1/wrong/patch.log
 	test ! -e build/eco1/wrong/patch.txt
 
-# Layout pictures of each ECO revision: the whole top, and the patch's region
+# Layout pictures of each ECO revision from its routed DEF: the whole top and
+# the patch's region, with the added, resized and moved cells marked
 .PHONY: picture-eco1 picture-eco2
 
+ECO_PICTURE_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) $(KIT_DIR)/lef/fakeram7_64x256.lef \
+  build/abstract/prf_lane.lef
+
 picture-eco1 picture-eco2: picture-eco%: final-eco%
-	$(STAMP) build/eco$*/stamps/picture build/eco$*/final.def build/eco$*/final/changes.txt flow/eco_picture.tcl \
-	  flow/top.cfg.tcl build/abstract -- \
-	  '$(call logged,QT_QPA_PLATFORM=offscreen ECO=eco$* openroad -no_splash -exit flow/eco_picture.tcl,build/eco$*/picture.log)'
+	$(STAMP) build/eco$*/stamps/picture build/eco$*/final.def build/eco$*/final/changes.txt build/eco$*/patch.txt \
+	  flow/eco_picture.py $(ECO_PICTURE_LEFS) -- \
+	  '$(call logged,python3 flow/eco_picture.py --eco eco$* --def build/eco$*/final.def \
+	    --changes build/eco$*/final/changes.txt --patch build/eco$*/patch.txt --lef $(ECO_PICTURE_LEFS) \
+	    --out-whole build/eco$*/final.png --out-zoom build/eco$*/final_zoom.png,build/eco$*/picture.log)'
+	cat build/eco$*/picture.log
