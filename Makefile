@@ -38,8 +38,31 @@ logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
         check-floorplan-lane check-floorplan-top check-floorplan-fails check-flow-fails early-lane early-top \
         ci-flow eq-lane model signoff clean
 
-# Extra options for every whole sign-off run, such as --record
+# Extra options for every whole sign-off run, such as --record or --release
 SIGNOFF_FLAGS ?=
+
+# Cores of each whole sign-off run. make signoff runs the lane beside the own
+# checks (4 threads), then the three top revisions side by side beside them,
+# so that 11 + 4 and 4 + 4 + 3 + 4 keep to the 15 cores; their memory peaks
+# are in runs/release-1.0.rst
+SIGNOFF_JOBS_prf_lane ?= 11
+SIGNOFF_JOBS_prf_top ?= 4
+SIGNOFF_JOBS_prf_top_eco1 ?= 4
+SIGNOFF_JOBS_prf_top_eco2 ?= 3
+
+# One whole sign-off run: its output in build/signoff/NAME.log, the peak
+# memory of its processes in build/signoff/NAME.memory, and its verdict and
+# any failing line printed at the end
+whole_signoff = mkdir -p build/signoff && \
+  python3 scripts/peak_memory.py --name $(1) --out build/signoff/$(1).memory -- \
+    signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1; \
+  status=$$?; grep -h '^FAIL\|^OPEN\|^ERROR\|^SIGNOFF' build/signoff/$(1).log; cat build/signoff/$(1).memory; exit $$status
+
+# The same without its layout's prerequisites, for make signoff
+.PHONY: whole-prf_lane whole-prf_top whole-prf_top_eco1 whole-prf_top_eco2
+
+whole-prf_lane whole-prf_top whole-prf_top_eco1 whole-prf_top_eco2: whole-%:
+	$(call whole_signoff,$*)
 
 # Macro views without internal power
 views:
@@ -109,7 +132,7 @@ views-lane: abstract-lane gds-lane
 	  build/lane/final.v build/lane/final.gds
 
 signoff-lane: gds-lane
-	signoff run signoff/prf_lane.toml $(SIGNOFF_FLAGS)
+	$(call whole_signoff,prf_lane)
 
 # Top level, with the lanes as hardened blocks
 
@@ -169,7 +192,7 @@ views-top: gds-top
 	ls -l $(foreach corner,$(VIEW_CORNERS),build/top/final_$(corner).spef) build/top/final.v build/top/final.gds
 
 signoff-top: gds-top
-	signoff run signoff/prf_top.toml $(SIGNOFF_FLAGS)
+	$(call whole_signoff,prf_top)
 
 # Checks
 
@@ -239,15 +262,20 @@ ci-early-top: ci-synth-top
 
 # Every configuration and every own check, the base and both ECO revisions;
 # each runs even when one before it fails, and make fails if any did. The
-# layouts are built first; then the sign-off runs go one at a time while the
-# own checks run beside them, with their log in build/own/checks.log.
+# layouts are built first. The lane is signed off next, because the top's
+# levels check reads its passing run, and then the three top revisions side
+# by side. The own checks run beside them all, with their log in
+# build/own/checks.log and their peak memory in build/own/checks.memory.
 signoff:
 	$(MAKE) --no-print-directory gds-lane gds-top gds-eco1 gds-eco2 eq-layout-eco1 eq-layout-eco2
 	mkdir -p $(OWN_DIR)
-	$(MAKE) --no-print-directory -k own-checks own-checks-eco1 own-checks-eco2 > $(OWN_DIR)/checks.log 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory -k signoff-lane signoff-top signoff-eco1 signoff-eco2; status=$$?; \
+	python3 scripts/peak_memory.py --name own-checks --out $(OWN_DIR)/checks.memory -- \
+	  $(MAKE) --no-print-directory -k own-checks own-checks-eco1 own-checks-eco2 > $(OWN_DIR)/checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory whole-prf_lane; status=$$?; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target whole-prf_top whole-prf_top_eco1 whole-prf_top_eco2 || status=1; \
 	wait $$own || status=1; \
 	grep -h '^scan_shift\|^FOUR STATE\|^flat_timing\|^level_targets' $(OWN_DIR)/checks.log; \
+	cat $(OWN_DIR)/checks.memory; \
 	exit $$status
 
 clean:

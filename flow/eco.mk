@@ -139,7 +139,7 @@ own-targets-eco%:
 
 # Whole sign-off of each ECO revision, after its routed proof
 signoff-eco1 signoff-eco2: signoff-eco%: gds-eco% eq-layout-eco%
-	signoff run signoff/prf_top_eco$*.toml $(SIGNOFF_FLAGS)
+	$(call whole_signoff,prf_top_eco$*)
 
 # The gate patch's proof must fail on a wrong gate module: ECO 2's floor at
 # 41 instead of 40, and ECO 1 with its first order gate an AND in place of a
