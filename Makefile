@@ -42,9 +42,10 @@ logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 SIGNOFF_FLAGS ?=
 
 # Cores of each whole sign-off run. make signoff runs the lane beside the own
-# checks (4 threads), then the three top revisions side by side beside them,
-# so that 11 + 4 and 4 + 4 + 3 + 4 keep to the 15 cores; their memory peaks
-# are in runs/release-1.0.rst
+# checks (4 threads), then the top revisions two at a time beside them, so
+# that 11 + 4 and 4 + 4 + 4 keep to the 15 cores. Three top runs at once do
+# not fit in memory: each holds about 10 GiB in sign-off's own process
+# alone (measured peaks in runs/release-1.0.rst)
 SIGNOFF_JOBS_prf_lane ?= 11
 SIGNOFF_JOBS_prf_top ?= 4
 SIGNOFF_JOBS_prf_top_eco1 ?= 4
@@ -263,16 +264,18 @@ ci-early-top: ci-synth-top
 # Every configuration and every own check, the base and both ECO revisions;
 # each runs even when one before it fails, and make fails if any did. The
 # layouts are built first. The lane is signed off next, because the top's
-# levels check reads its passing run, and then the three top revisions side
-# by side. The own checks run beside them all, with their log in
-# build/own/checks.log and their peak memory in build/own/checks.memory.
+# levels check reads its passing run. The top revisions follow two at a
+# time: ECO 1, whose audits take longest, beside ECO 2 and then beside the
+# base, so that the base ends about when ECO 1 does. The own checks run
+# beside them all, with their log in build/own/checks.log and their peak
+# memory in build/own/checks.memory.
 signoff:
 	$(MAKE) --no-print-directory gds-lane gds-top gds-eco1 gds-eco2 eq-layout-eco1 eq-layout-eco2
 	mkdir -p $(OWN_DIR)
 	python3 scripts/peak_memory.py --name own-checks --out $(OWN_DIR)/checks.memory -- \
 	  $(MAKE) --no-print-directory -k own-checks own-checks-eco1 own-checks-eco2 > $(OWN_DIR)/checks.log 2>&1 & own=$$!; \
 	$(MAKE) --no-print-directory whole-prf_lane; status=$$?; \
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target whole-prf_top whole-prf_top_eco1 whole-prf_top_eco2 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target whole-prf_top_eco1 whole-prf_top_eco2 whole-prf_top || status=1; \
 	wait $$own || status=1; \
 	grep -h '^scan_shift\|^FOUR STATE\|^flat_timing\|^level_targets' $(OWN_DIR)/checks.log; \
 	cat $(OWN_DIR)/checks.memory; \
