@@ -196,5 +196,6 @@ has not run yet.
        fail with ``--eco1-port-order``); ``+test=eco1`` on the patched RTL
        (eight ports on one bank, bounds of 5 and 3 asserted), which fails on
        the frozen RTL (``make bench-eco-fails``: port 6 loses 4 times in a
-       row); ECO 1's whole sign-off run passed all but ``levels``
-       (``runs/eco.rst``, E5)
+       row); ECO 1's whole sign-off run at 757543b: "SIGNOFF PASS
+       prf_top_eco1: 30 passed" (``runs/eco.rst``, E5); release run: not
+       yet made (``runs/release-1.0.rst``)

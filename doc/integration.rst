@@ -7,12 +7,15 @@ behaviour is in *Navigatrix-PRF interface*, and the floorplan and clocking in
 commit 120b190 (top layout T12, lane layout L8, ``runs/closure.rst``) unless a
 row says otherwise.
 
-The hand-off is built from commit 9daa0b5, the candidate for release 1.0
-(release 1.0 is not made; README, Status): ``make handoff`` on a clean
+The hand-off was built from commit 9daa0b5, the first candidate for release
+1.0 (release 1.0 is not made; README, Status): ``make handoff`` on a clean
 checkout of it builds the views of every revision below (run once so on
 this machine, with an empty build folder: exit status 0 in 47 minutes,
 layouts included). The release run on that commit rebuilt the same
 layouts as the runs these figures come from (``runs/release-1.0.rst``).
+The second candidate changes scripts and documents only, and rebuilds the
+same four ``final.def`` files (``runs/eco.rst``, E6); its hand-off has not
+been built.
 
 Revisions
 ---------

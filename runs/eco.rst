@@ -703,3 +703,59 @@ then walks 2.6 times fewer arrivals in ECO 2. Nothing in the base is wrong
 by this: it is a cost of the timer's exact reconvergence credit on a wide
 loop whose paths arrive close together. The base and its revisions stay as
 signed off, and their audits keep the longer run time.
+
+E6: patch search removed, proofs through the tool layer (commits b0e3a63 to c24f33a)
+-------------------------------------------------------------------------------------
+
+The ECO flow reached the gate module's synthesis and the register-by-register
+proofs directly from ``flow/eco.mk`` and ``flow/eco_diff.py``. Both now go
+through ``tools/`` (``$(GATE_SYNTHESIS)`` with ``tools/gates.tcl``, and
+``$(REGISTER_PROOF)``, the ``registers`` mode of ``tools/equivalence.py``),
+and ``flow/eco_gates.py`` takes the proof as a command. The patch search of
+E2 to E4, which neither ECO used after E4 and E5, was removed; the netlist
+reader, the patch records and the netlist writer that the gate patches use
+are in ``flow/eco_netlist.py``. The ECO pictures are drawn by
+``flow/eco_picture.py`` from each revision's DEF with the changed cells
+marked (``doc/integration.rst``).
+
+None of this was meant to move a cell. To show it, every stamp of the
+working build folder was set aside and ``make gds-lane gds-top gds-eco1
+gds-eco2 eq-layout-eco1 eq-layout-eco2 picture-eco1 picture-eco2`` ran from
+a clean clone of commit 13c5aee into that folder (25 min 50 s, beside two
+sign-off runs of the memory measurement):
+
+.. code-block:: text
+
+   build/lane/final.def: OK
+   build/top/final.def: OK
+   build/eco1/final.def: OK
+   build/eco2/final.def: OK
+   eco_gates: proof: 0 registers and 0 ports differ        (ECO 1 patch)
+   eco_gates: 17 new registers, 267 new gates from build/eco1/gates/prf_eco1_arb.v, 29 base pins rewired
+   eco_gates: proof: 0 registers and 0 ports differ        (ECO 2 patch)
+   eco_gates: 0 new registers, 29 new gates from build/eco2/gates/prf_eco2_floor.v, 22 base pins rewired
+   register proof: 0 registers and 0 ports differ          (ECO 1 routed)
+   register proof: 0 registers and 0 ports differ          (ECO 2 routed)
+
+The ``OK`` lines are ``sha256sum -c`` against the hashes of the four
+``final.def`` files that the whole sign-off runs judged, taken before the
+rebuild: each is the same byte for byte. The pictures that the rebuild drew
+are the same files as those in ``doc/images``.
+
+The same clone then ran ``make eco-gates-fails eq-layout-fails`` (1 min 19 s):
+each proof, now reached through the tool layer, still rejects its wrong
+input and writes no patch.
+
+.. code-block:: text
+
+   eco_gates: proof: 83 registers or ports differ        (ECO 2 gate module with a floor of 41)
+   eco_gates: proof: 91 registers or ports differ        (ECO 1 with its first order gate an AND)
+   register proof: 0 registers and 1 ports differ        (routed base against the ECO 1 netlist)
+   register proof: 96 registers and 0 ports differ       (routed base against the ECO 2 netlist)
+
+E4 had recorded 85 registers for the floor of 41; this run's report names 83,
+all registers. The routed base against ECO 2's netlist gave no answer in E2,
+when ECO 2 had new registers without a partner; since E4 it has none, and
+the proof names the 96 registers that differ (70 in the free pool, 26 in
+the checkpoint control). Against ECO 1's netlist the one difference is the
+output ``iss_replay[4]``.
