@@ -265,8 +265,9 @@ ci-early-top: ci-synth-top
 # each runs even when one before it fails, and make fails if any did. The
 # layouts are built first. The lane is signed off next, because the top's
 # levels check reads its passing run. The top revisions follow two at a
-# time: ECO 1, whose audits take longest, beside ECO 2 and then beside the
-# base, so that the base ends about when ECO 1 does. The own checks run
+# time: ECO 1 and ECO 2 start together, and the base takes ECO 2's place
+# when it ends, which is the pairing whose memory was measured. The own
+# checks run
 # beside them all, with their log in build/own/checks.log and their peak
 # memory in build/own/checks.memory.
 signoff:

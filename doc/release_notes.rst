@@ -7,7 +7,7 @@ Release 1.0 is not made
 Release 1.0 is the commit on which one ``make signoff`` from a clean
 checkout gives SIGNOFF PASS for ``prf_lane``, ``prf_top``, ``prf_top_eco1``
 and ``prf_top_eco2`` with every own check passing, each configuration's run
-made with ``--release``. The release run of the candidate, commit 9daa0b5
+made with ``--release``. The first release run, of commit 9daa0b5
 (``runs/release-1.0.rst``, verdict lines in ``runs/release-1.0.txt``),
 passed every own check and gave:
 
@@ -18,9 +18,16 @@ passed every own check and gave:
   26 checks that had ended passed
 - ``SIGNOFF PASS prf_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults``
 
-One such run takes about eight and a half hours on this machine (README,
-Status). These notes give the state of each revision, for an integrator who
-takes a revision before the release; the hand-off is built from 9daa0b5.
+That run took the four configurations one at a time, which takes about
+eight and a half hours on this machine, more than a working session. The
+second candidate is the commit that removes ``signoff/pending`` again,
+after commit ea9d15d: its ``make signoff`` runs the top revisions two at a time
+after the lane, which brings the run to about six hours, and its release
+run has not been made yet (``runs/release-1.0.rst``). It changes no design
+input: every ``final.def`` rebuilt from it is the same byte for byte as the
+one signed off. These notes give the state of each revision, for an
+integrator who takes a revision before the release; the hand-off was built
+from 9daa0b5, whose layouts are the same.
 
 Revisions
 ---------
@@ -72,6 +79,5 @@ Revisions
    ps setup and +11.9 ps hold, level targets).
 
 What differs between the revisions is in ``doc/integration.rst``; the ECO
-runs are in ``runs/eco.rst``. What stays open is in ``signoff/pending``; the one listed
-weakness, of a patch search that neither ECO uses, is in the README (Known
-weaknesses).
+runs are in ``runs/eco.rst``. Nothing is pending; the known weaknesses of
+the equivalence proofs are in the README.

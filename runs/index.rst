@@ -229,3 +229,18 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - n/a
      - as recorded
      - :doc:`release-1.0`
+   * - signoff-memory
+     - lane, top, ECO 1, ECO 2
+     - f876fd3 (layouts of the first release run)
+     - whole sign-off runs side by side, measured for memory: lane
+       SIGNOFF PASS (-j 11, 16.9 GiB, 24 min), ECO 1 SIGNOFF PASS (-j 4,
+       20.1 GiB, 3 h 12 min), ECO 2 SIGNOFF PASS (-j 3, 17.2 GiB, 2 h 7
+       min), base (-j 4, 16.4 GiB) stopped at 2 h 17 min in its DRC and audits with 25 ended checks passed; own checks pass (4.4 GiB, 1 h 55 min)
+     - as recorded
+     - 0
+     - as recorded
+     - 0
+     - 0
+     - n/a
+     - as recorded
+     - :doc:`release-1.0`

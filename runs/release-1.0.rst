@@ -1,5 +1,149 @@
-Release 1.0 run (not completed)
-===============================
+Release 1.0
+===========
+
+Release 1.0 is the commit on which one ``make signoff`` from a clean clone,
+with an empty build folder and ``--release`` in the sign-off flags, gives
+SIGNOFF PASS for ``prf_lane``, ``prf_top``, ``prf_top_eco1`` and
+``prf_top_eco2`` with every own check passing. It is not made yet. The
+first run, of commit 9daa0b5, could not end within a working session,
+because ``make signoff`` then ran the four configurations one at a time. The
+second candidate runs the top revisions side by side; its run has not been
+made yet.
+
+Second candidate
+----------------
+
+The second candidate differs from 9daa0b5 in its scripts and documents, and
+in no design input:
+
+- the ECO flow reaches synthesis and the equivalence checker through
+  ``tools/``, and the unused patch search is removed (``runs/eco.rst``, E6);
+- the ECO pictures are drawn from each revision's own DEF with the changed
+  cells marked (``doc/integration.rst``);
+- ``make signoff`` runs the top revisions two at a time after the lane, with
+  the cores of each run pinned and the peak memory of each recorded (below);
+- ``signoff/pending`` is removed, since a ``--release`` run allows no open
+  item.
+
+None of these changes moves a cell. A rebuild of every layout and proof in
+the working build folder, from a clean clone of commit 13c5aee, gave the
+four ``final.def`` files that the whole sign-off runs judged, the same byte
+for byte (``runs/eco.rst``, E6).
+
+Memory and cores of the side-by-side run
+----------------------------------------
+
+Each configuration's whole run was measured on this machine before the
+thread counts were chosen, with ``scripts/peak_memory.py`` around ``signoff
+run`` (the same wrapper that ``make signoff`` now uses). It sums the
+proportional set size of the run's process tree every 2 s and also records
+the largest single process and the machine's least available memory during
+the run. The runs worked in a clean clone of commit f876fd3 with its pending
+list removed, on the layouts of the first release run (the same
+``final.def`` files), each sign-off with its own ``--out`` folder, so that
+none of that run's sign-off results was replaced (the own checks wrote over
+its own-check logs, whose lines are kept below). They ran side by side as
+the release run will:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Cores (``-j``)
+     - Beside it
+     - Peak (Pss of the tree)
+     - Largest process
+     - Run time
+     - Verdict
+   * - ``prf_lane``
+     - 11
+     - nothing
+     - 16.89 GiB, 5 min in
+     - 4.39 GiB
+     - 24 min
+     - SIGNOFF PASS prf_lane: 29 passed
+   * - ``prf_top_eco2``
+     - 3
+     - ``prf_top_eco1``, started with it; a layout rebuild for 26 min;
+       the own checks from 65 min
+     - 17.15 GiB, 9 min in
+     - 11.46 GiB (sign-off's own process)
+     - 2 h 7 min
+     - SIGNOFF PASS prf_top_eco2: 31 passed
+   * - ``prf_top_eco1``
+     - 4
+     - ``prf_top_eco2``, then ``prf_top``, and the own checks
+     - 20.07 GiB, 12 min in
+     - 11.92 GiB (sign-off's own process)
+     - 3 h 12 min (audits 11,474 s)
+     - SIGNOFF PASS prf_top_eco1: 31 passed
+   * - ``prf_top``
+     - 4
+     - ``prf_top_eco1`` in its audits, and the own checks
+     - 16.41 GiB, 30 min in
+     - 10.31 GiB (sign-off's own process)
+     - stopped by hand at 2 h 17 min, in its DRC and audits
+     - no verdict; of the 25 checks that had ended, 22 passed and 3 were not applicable
+   * - own checks (base, ECO 1, ECO 2)
+     - 4 threads
+     - ``prf_top_eco1`` with ``prf_top_eco2``, then with ``prf_top``
+     - 4.44 GiB
+     - 3.00 GiB
+     - 1 h 55 min
+     - every line PASS
+
+The machine's available memory never fell below 10.6 GiB of its 47.2 GiB
+(``MemAvailable``, read every 10 s and by each wrapper): that low came
+while ``prf_top_eco1`` and ``prf_top_eco2`` were in their first minutes
+together and the layout rebuild was routing the top. With ``prf_top`` in
+its first minutes beside ``prf_top_eco1`` and the own checks it stayed at
+14.8 GiB or more.
+
+The wrappers' lines, and the verdicts of the runs that ended:
+
+.. code-block:: text
+
+   peak_memory prf_lane-j11: tree Pss 16.89 GiB, tree RSS 17.25 GiB (Pss peak at 00:05:22), largest process 4.39 GiB, machine available at least 29.4 GiB, 636 samples every 2 s, 1450 s, exit 0
+   peak_memory prf_top_eco2-j3: tree Pss 17.15 GiB, tree RSS 17.31 GiB (Pss peak at 00:09:13), largest process 11.46 GiB, machine available at least 10.6 GiB, 3148 samples every 2 s, 7629 s, exit 0
+   peak_memory own-checks: tree Pss 4.44 GiB, tree RSS 4.62 GiB (Pss peak at 01:27:44), largest process 3.00 GiB, machine available at least 15.1 GiB, 3207 samples every 2 s, 6873 s, exit 0
+   peak_memory prf_top_eco1-j4: tree Pss 20.07 GiB, tree RSS 20.21 GiB (Pss peak at 00:11:48), largest process 11.92 GiB, machine available at least 10.6 GiB, 4599 samples every 2 s, 11500 s, exit 0
+   peak_memory prf_top-j4: tree Pss 16.41 GiB, tree RSS 16.56 GiB (Pss peak at 00:30:04), largest process 10.31 GiB, machine available at least 15.0 GiB, 3205 samples every 2 s, 8229 s, exit 143
+   SIGNOFF PASS prf_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS prf_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS prf_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ``record`` check of each ended run compared its figures with
+``runs/signoff.csv`` and passed (lane 18 items, ECO 1 and ECO 2 20 each):
+ECO 1 again gave setup +39.3 ps, hold +10.1 ps, 284 cells and 133.01 mW.
+These are not release verdicts: the runs were made without ``--release``.
+The own checks gave every line PASS, the same lines as in the first release
+run below.
+
+Each top run keeps about 10 GiB in sign-off's own process through the whole
+run, and peaks in its first half hour, when the timing sessions of every
+mode and corner run together. The base's run was stopped at 2 h 17 min to
+land this record within the working session; by then only its DRC and
+its audits were left, and neither raised the peak of the ECO runs, which
+ran to the end. Three top runs starting together would need
+about 54 GiB by these peaks (20.1, 17.2 and 16.4 GiB), more than the
+machine has, so ``make signoff`` runs them two at a time with ``make -j
+2``, in the order ``prf_top_eco1``, ``prf_top_eco2``, ``prf_top``: the
+pair that starts together is the one measured above, and the base starts
+in ECO 2's place while ECO 1 is in its audits, as measured. The cores are
+11 for the lane and 4, 3 and 4 for ECO 1, ECO 2 and the base, with the own
+checks' 4 threads beside them, so no phase asks for more than 15.
+
+ECO 1's audits took 11,474 s here, less than the rate of the first release
+run had let expect (about 4.5 h), so ECO 1 is no longer the longest part:
+ECO 2 at three cores (2 h 7 min) followed by the base (about 2.9 h) is. The
+whole ``make signoff`` should then take about 24 minutes of layouts, 24 of
+the lane and about five hours of top runs, about six hours in all, against
+eight and a half one at a time. Giving ECO 2 more cores would shorten it,
+but its memory at more cores was not measured, so it stays at three.
+
+First run, commit 9daa0b5 (not completed)
+-----------------------------------------
+
 
 The release run of commit 9daa0b5: one ``make signoff
 SIGNOFF_FLAGS="-j 12 --release"`` from a clean clone of that commit with
@@ -27,7 +171,7 @@ weaknesses"). A ``--release`` run fails on any open item, so nothing was
 left pending.
 
 Layouts
--------
+~~~~~~~
 
 The rebuilt layouts equal the ones in this machine's working build folder,
 which the earlier whole runs judged: every ``final.def`` (lane, base top,
@@ -39,7 +183,7 @@ handoff`` (exit status 0, 47 minutes) and built the same four ``final.def``
 files again.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +210,7 @@ Verdicts
      - 40 min
 
 Own checks
-----------
+~~~~~~~~~~
 
 From ``build/own/checks.log`` of the same run, every one passed:
 
@@ -99,7 +243,7 @@ From ``build/own/checks.log`` of the same run, every one passed:
    level_targets: PASS
 
 Run time
---------
+~~~~~~~~
 
 The audits behind the ``sdc``, ``constrained``, ``exceptions`` and
 ``clocks`` checks are one single-threaded timing session per mode that
@@ -114,7 +258,7 @@ min, ECO 1 about 4 h 30 min by the rate above, ECO 2 40 min), more than a
 working session of eight hours, so it cannot end in one.
 
 The record
-----------
+~~~~~~~~~~
 
 ``runs/signoff.csv`` was not written by this run: ``signoff run`` refuses
 ``--record`` together with ``--release``. Its rows come from whole runs
