@@ -197,5 +197,6 @@ has not run yet.
        (eight ports on one bank, bounds of 5 and 3 asserted), which fails on
        the frozen RTL (``make bench-eco-fails``: port 6 loses 4 times in a
        row); ECO 1's whole sign-off run at 757543b: "SIGNOFF PASS
-       prf_top_eco1: 30 passed" (``runs/eco.rst``, E5); release run: not
-       yet made (``runs/release-1.0.rst``)
+       prf_top_eco1: 30 passed" (``runs/eco.rst``, E5); release run of
+       release 1.0 at 603e4c3: "SIGNOFF PASS prf_top_eco1: 31 passed; not
+       applicable: antenna, rebuilt, faults" (``runs/release-1.0.rst``)

@@ -7,15 +7,17 @@ behaviour is in *Navigatrix-PRF interface*, and the floorplan and clocking in
 commit 120b190 (top layout T12, lane layout L8, ``runs/closure.rst``) unless a
 row says otherwise.
 
-The hand-off was built from commit 9daa0b5, the first candidate for release
-1.0 (release 1.0 is not made; README, Status): ``make handoff`` on a clean
-checkout of it builds the views of every revision below (run once so on
-this machine, with an empty build folder: exit status 0 in 47 minutes,
-layouts included). The release run on that commit rebuilt the same
-layouts as the runs these figures come from (``runs/release-1.0.rst``).
-The second candidate changes scripts and documents only, and rebuilds the
-same four ``final.def`` files (``runs/eco.rst``, E6); its hand-off has not
-been built.
+The hand-off is that of release 1.0, commit 603e4c3 (README, Status):
+``make handoff`` on a clean clone of it with an empty build folder builds
+the views of every revision below. It was run once so on this machine, with
+a new build folder of its own, while the release run of the same commit
+built its layouts and signed off the lane: exit status 0 in 24 minutes 45
+seconds, layouts included, with a peak of 2.23 GiB. Its four ``final.def``
+files are the ones that the release run judged, byte for byte. Its 61 files
+are the same byte for byte as those of the hand-off built from the first
+candidate, commit 9daa0b5, except the four GDS files, which differ only in
+the date stamps of their library and structure records, and the logs of
+the view sessions, which differ in their time and memory lines.
 
 Revisions
 ---------

@@ -1,51 +1,53 @@
 Release notes
 =============
 
-Release 1.0 is not made
------------------------
+Release 1.0
+-----------
 
-Release 1.0 is the commit on which one ``make signoff`` from a clean
-checkout gives SIGNOFF PASS for ``prf_lane``, ``prf_top``, ``prf_top_eco1``
-and ``prf_top_eco2`` with every own check passing, each configuration's run
-made with ``--release``. The first release run, of commit 9daa0b5
-(``runs/release-1.0.rst``, verdict lines in ``runs/release-1.0.txt``),
-passed every own check and gave:
+Release 1.0 is commit 603e4c3: the commit on which one ``make signoff``
+from a clean clone, with an empty build folder and ``--release`` in the
+sign-off flags, gives SIGNOFF PASS for ``prf_lane``, ``prf_top``,
+``prf_top_eco1`` and ``prf_top_eco2`` with every own check passing. Its
+release run on this machine (``runs/release-1.0.rst``, verdict lines in
+``runs/release-1.0.txt``) took 5 h 9 min 43 s and gave:
 
 - ``SIGNOFF PASS prf_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
 - ``SIGNOFF PASS prf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
-- ``prf_top_eco1``: no verdict; its run was stopped in its audits after 1 h
-  51 min, since they would have ended after the working session, with the
-  26 checks that had ended passed
+- ``SIGNOFF PASS prf_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults``
 - ``SIGNOFF PASS prf_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults``
 
-That run took the four configurations one at a time, which takes about
-eight and a half hours on this machine, more than a working session. The
-second candidate is the commit that removes ``signoff/pending`` again,
-after commit ea9d15d: its ``make signoff`` runs the top revisions two at a time
-after the lane, which brings the run to about six hours, and its release
-run has not been made yet (``runs/release-1.0.rst``). It changes no design
-input: every ``final.def`` rebuilt from it is the same byte for byte as the
-one signed off. These notes give the state of each revision, for an
-integrator who takes a revision before the release; the hand-off was built
-from 9daa0b5, whose layouts are the same.
+Every own check of the base, ECO 1 and ECO 2 passed: scan shift through
+the lane's 4 chains and the top's 20, four-state simulation of the RTL and
+of the netlist, flat timing of the top with every lane's own netlist and
+SPEF at SS and FF in both modes, and the level targets. The hand-off was
+built from the same commit (``doc/integration.rst``).
+
+The first release run, of commit 9daa0b5, could not end within a working
+session, since its ``make signoff`` ran the four configurations one at a
+time; 603e4c3 runs the top revisions two at a time after the lane. It
+changes no design input: every ``final.def`` rebuilt from it is the same
+byte for byte as the one signed off before.
 
 Revisions
 ---------
 
-``prf_lane`` (hardened lane partition), signed off
+``prf_lane`` (hardened lane partition), released
+   Release run at 603e4c3: SIGNOFF PASS prf_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (11 cores, 24 min 34 s, 19.04 GiB).
    SIGNOFF PASS in the closing run at commit 120b190, and again in a whole
    run at commit 6950835 on a rebuilt machine, at 3e38006 on another, and
    at 916bb25 in a make signoff from a clean clone. 163.728 x 83.16 um, 46.2%
    utilization, setup +66.2 ps at SS, hold +14.8 ps at FF, 27.3 mW, static
    drop 0.58% (VDD) and 0.52% (VSS). No miss.
 
-``prf_top`` (base revision), signed off
+``prf_top`` (base revision), released
+   Release run at 603e4c3: SIGNOFF PASS prf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults (4 cores, 2 h 24 min 55 s, 16.46 GiB).
    SIGNOFF PASS in the closing run at commit 120b190, with every own check.
    752.112 x 125.28 um, setup +56.4 ps at SS, hold +10.1 ps at FF, flat
    timing with the four lanes +51.5 ps setup and +11.9 ps hold, 132.9 mW
    with the lanes, static drop 0.72% and 0.71%. No miss.
 
-``prf_top_eco1`` (read arbitration loss bits), signed off
+``prf_top_eco1`` (read arbitration loss bits), released
+   Release run at 603e4c3: SIGNOFF PASS prf_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults (4 cores, 2 h 48 min 42 s, 20.85 GiB).
    A patch of 267 gates and 17 flops cut into the routed base database: it
    feeds the base's own arbitration the ports that still contend under the
    new order (commit a1d3d34, E5 in ``runs/eco.rst``); proved equal to its
@@ -64,9 +66,10 @@ Revisions
    another threshold voltage and moved none. Own checks pass (scan shift
    through all 20 chains, chain 1 lengthened to 1,420 flops and chain 2 to
    1,404; four-state; flat timing +23.4 ps setup and +11.9 ps hold; level
-   targets).
+   targets). No miss.
 
-``prf_top_eco2`` (cap floor of 40), signed off
+``prf_top_eco2`` (cap floor of 40), released
+   Release run at 603e4c3: SIGNOFF PASS prf_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults (3 cores, 1 h 57 min 41 s, 16.96 GiB).
    A patch of 29 gates and no flop, cut into the routed base database at the
    allocation loop's loads of the cap room registers (commit d219afd, E4 in
    ``runs/eco.rst``); proved equal to its patched RTL's netlist register by
@@ -76,7 +79,7 @@ Revisions
    which the floor enters, +51.4 ps in the base, -8.3 ps with the patch
    routed, +19.5 ps after repair; hold +12.1 ps at FF. Own checks pass
    (scan shift through the base's 20 chains, four-state, flat timing +21.0
-   ps setup and +11.9 ps hold, level targets).
+   ps setup and +11.9 ps hold, level targets). No miss.
 
 What differs between the revisions is in ``doc/integration.rst``; the ECO
 runs are in ``runs/eco.rst``. Nothing is pending; the known weaknesses of

@@ -217,7 +217,7 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - 284 added, 0 moved
      - 4,811.3 of cells
      - :doc:`eco`
-   * - release-1.0
+   * - release-candidate-1
      - lane, top, ECO 1, ECO 2
      - 9daa0b5 (clean clone, empty build folder)
      - ``make signoff`` with ``--release``: lane and top SIGNOFF PASS, ECO 1 stopped in its audits (26 ended checks passed), ECO 2 SIGNOFF PASS prf_top_eco2; own checks pass
@@ -242,5 +242,17 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - 0
      - 0
      - n/a
+     - as recorded
+     - :doc:`release-1.0`
+   * - release-1.0
+     - lane, top, ECO 1, ECO 2
+     - 603e4c3 (clean clone, empty build folder)
+     - ``make signoff`` with ``--release``, 5 h 9 min 43 s: SIGNOFF PASS prf_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (-j 11, 24 min 34 s); SIGNOFF PASS prf_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults (-j 4, 2 h 48 min); SIGNOFF PASS prf_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults (-j 3, 1 h 58 min); SIGNOFF PASS prf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults (-j 4, 2 h 25 min); own checks pass. ``make handoff`` on another clean clone: exit status 0
+     - +66.2 lane, +56.4 top, +39.3 ECO 1, +13.9 ECO 2 (sign-off)
+     - 0
+     - +14.8 lane, +10.1 top, +10.1 ECO 1, +10.1 ECO 2 (sign-off)
+     - 0
+     - 0
+     - 284 (ECO 1), 141 (ECO 2)
      - as recorded
      - :doc:`release-1.0`

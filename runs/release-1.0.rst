@@ -4,17 +4,145 @@ Release 1.0
 Release 1.0 is the commit on which one ``make signoff`` from a clean clone,
 with an empty build folder and ``--release`` in the sign-off flags, gives
 SIGNOFF PASS for ``prf_lane``, ``prf_top``, ``prf_top_eco1`` and
-``prf_top_eco2`` with every own check passing. It is not made yet. The
-first run, of commit 9daa0b5, could not end within a working session,
-because ``make signoff`` then ran the four configurations one at a time. The
-second candidate runs the top revisions side by side; its run has not been
-made yet.
+``prf_top_eco2`` with every own check passing. Release 1.0 is commit 603e4c3: its release run, below, gave SIGNOFF PASS for all four configurations, and every own check passed.
 
-Second candidate
-----------------
+Release run, commit 603e4c3
+---------------------------
 
-The second candidate differs from 9daa0b5 in its scripts and documents, and
-in no design input:
+One ``make signoff SIGNOFF_FLAGS="--release"`` on this machine, in a clean
+clone of commit 603e4c3 whose build folder was a link to a new, empty folder
+under ``/var/cache``, started at 03:24:58 UTC on 2026-12-25. The thread
+count of every run is the one pinned in the Makefile. Nothing that the run
+reads was changed while it ran: the records were written in another
+checkout. The verdict lines, figures and memory lines of each run are in
+``runs/release-1.0.txt``.
+
+- **Layouts**, 22 min 29 s (to 03:47:27): the views, the lane, the base
+  top, both ECO revisions and their proofs were built from nothing. The four
+  ``final.def`` files are the ones that the whole sign-off runs judged, the
+  same byte for byte (SHA-256 compared with the hashes kept in the working
+  build folder), and the routed proofs of ECO 1 and ECO 2 each gave
+  "register proof: 0 registers and 0 ports differ".
+- **Lane**, from 03:47:27, beside the own checks.
+- **Top revisions**, two at a time from 04:11:59: ``prf_top_eco1`` beside
+  ``prf_top_eco2``, then ``prf_top`` in ECO 2's place from 06:09:42, with
+  the own checks beside them until they ended at 05:43.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Cores (``-j``)
+     - Verdict (``signoff run --release``)
+     - Run time
+     - Peak memory (Pss of the run's tree)
+   * - ``prf_lane``
+     - 11
+     - SIGNOFF PASS prf_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - 24 min 34 s (1,474 s)
+     - 19.04 GiB, 4 min 45 s in; largest process 4.45 GiB
+   * - ``prf_top_eco1``
+     - 4
+     - SIGNOFF PASS prf_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+     - 2 h 48 min 42 s (10,122 s; audits ended 10,098 s in)
+     - 20.85 GiB, 14 min 47 s in; largest process 11.99 GiB
+   * - ``prf_top_eco2``
+     - 3
+     - SIGNOFF PASS prf_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+     - 1 h 57 min 41 s (7,061 s; audits ended 4,858 s in)
+     - 16.96 GiB, 16 min 53 s in; largest process 11.38 GiB
+   * - ``prf_top``
+     - 4
+     - SIGNOFF PASS prf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - 2 h 24 min 55 s (8,695 s; audits ended 8,676 s in)
+     - 16.46 GiB, 25 min 48 s in; largest process 10.01 GiB
+   * - own checks (base, ECO 1, ECO 2)
+     - 4 threads
+     - every line PASS (below)
+     - 1 h 55 min 6 s (6,906 s)
+     - 4.54 GiB; largest process 2.99 GiB
+
+Each wrapper also read the machine's available memory (``MemAvailable``)
+every 2 s: it never fell below 10.0 GiB of the 47.2 GiB, a low that came
+while ``prf_top_eco1``, ``prf_top_eco2`` and the own checks ran together.
+The peaks are within 2.2 GiB of the measurements below that chose the
+thread counts (the lane 19.04 against 16.89 GiB, ECO 1 20.85 against 20.07,
+ECO 2 16.96 against 17.15, the base 16.46 against 16.41).
+
+Every top run spends most of its time in the single-threaded audits behind
+the ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` checks, which
+ended 10,098 s into ECO 1's run, 4,858 s into ECO 2's and 8,676 s
+into the base's. The whole ``make signoff`` took 5 h 9 min 43 s (03:24:58 to
+08:34:41 UTC), against about eight and a half hours one configuration at a
+time; it ended within this working session, so no run had to go on in a
+later one.
+
+Own checks
+~~~~~~~~~~
+
+From ``build/own/checks.log`` of the release run, every line passed, the
+same lines as in the first release run:
+
+.. code-block:: text
+
+   scan_shift lane: PASS, 4 chains (build/lane/final.v)
+   scan_shift top: PASS, 20 chains (build/top/final.v with build/lane/final.v)
+   FOUR STATE PASS: 80 cycles, control outputs known from clk cycle 8 and axi_clk cycle 8
+   FOUR STATE PASS: 80 cycles, control outputs known from clk cycle 8 and axi_clk cycle 8
+   flat_timing final_func_SS: PASS, setup 51.5 ps, hold 32.5 ps, 0 unannotated nets
+   flat_timing final_shift_SS: PASS, setup 4498.1 ps, hold 36.4 ps, 0 unannotated nets
+   flat_timing final_func_FF: PASS, setup 249.1 ps, hold 11.9 ps, 0 unannotated nets
+   flat_timing final_shift_FF: PASS, setup 4713.4 ps, hold 12.5 ps, 0 unannotated nets
+   level_targets: PASS
+   scan_shift top: PASS, 20 chains (build/eco1/final.v with build/lane/final.v)
+   FOUR STATE PASS: 80 cycles, control outputs known from clk cycle 8 and axi_clk cycle 8
+   FOUR STATE PASS: 80 cycles, control outputs known from clk cycle 8 and axi_clk cycle 8
+   flat_timing final_func_SS: PASS, setup 23.4 ps, hold 32.5 ps, 0 unannotated nets
+   flat_timing final_shift_SS: PASS, setup 4498.1 ps, hold 36.4 ps, 0 unannotated nets
+   flat_timing final_func_FF: PASS, setup 248.5 ps, hold 11.9 ps, 0 unannotated nets
+   flat_timing final_shift_FF: PASS, setup 4711.1 ps, hold 12.2 ps, 0 unannotated nets
+   level_targets: PASS
+   scan_shift top: PASS, 20 chains (build/eco2/final.v with build/lane/final.v)
+   FOUR STATE PASS: 80 cycles, control outputs known from clk cycle 8 and axi_clk cycle 8
+   FOUR STATE PASS: 80 cycles, control outputs known from clk cycle 8 and axi_clk cycle 8
+   flat_timing final_func_SS: PASS, setup 21.0 ps, hold 32.5 ps, 0 unannotated nets
+   flat_timing final_shift_SS: PASS, setup 4498.1 ps, hold 36.4 ps, 0 unannotated nets
+   flat_timing final_func_FF: PASS, setup 249.1 ps, hold 11.9 ps, 0 unannotated nets
+   flat_timing final_shift_FF: PASS, setup 4713.7 ps, hold 12.3 ps, 0 unannotated nets
+   level_targets: PASS
+   peak_memory own-checks: tree Pss 4.54 GiB, tree RSS 4.72 GiB (Pss peak at 01:27:11), largest process 2.99 GiB, machine available at least 10.0 GiB, 3207 samples every 2 s, 6906 s, exit 0
+
+The record
+~~~~~~~~~~
+
+``runs/signoff.csv`` stays as the whole ``--record`` runs on the same
+layouts wrote it: ``prf_lane`` at commit 916bb25, ``prf_top`` at 120b190,
+``prf_top_eco1`` at 757543b and ``prf_top_eco2`` at ab5feac. ``signoff
+run`` refuses ``--record`` together with ``--release``, so the release run
+could not write it. The ``record`` check of each release run compared that
+run's figures with these rows and passed: the lane 18 of 18 items, the base 19 of 19, ECO 1 and ECO 2 20 of 20 each. The figures are
+the recorded ones: the lane setup +66.2 ps and hold +14.8 ps; the base
+setup +56.4 ps, hold +10.1 ps, 132.93 mW; ECO 1 setup +39.3 ps, hold +10.1 ps, 284 cells added or moved,
+133.01 mW; ECO 2 setup +13.9 ps, hold +10.1 ps, 141 cells, 133.02 mW.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` ran on another clean clone of 603e4c3, with a new build
+folder of its own, from 03:25 UTC, beside the release run's layouts and the
+start of its lane run: exit status 0 in 24 min 45 s, layouts included
+(``peak_memory handoff: tree Pss 2.23 GiB``, the machine's available memory
+at least 32.3 GiB). Its four ``final.def`` files are the release run's, byte
+for byte. Its 61 files are the same byte for byte as those of the hand-off
+of commit 9daa0b5, except the four GDS files, which are the same once the
+date stamps of their library and structure records are set aside, and the
+views' session logs, which differ in their time and memory lines.
+
+The second candidate
+--------------------
+
+Commit 603e4c3, the second candidate, differs from 9daa0b5 in its scripts
+and documents, and in no design input:
 
 - the ECO flow reaches synthesis and the equivalence checker through
   ``tools/``, and the unused patch search is removed (``runs/eco.rst``, E6);
@@ -30,8 +158,8 @@ the working build folder, from a clean clone of commit 13c5aee, gave the
 four ``final.def`` files that the whole sign-off runs judged, the same byte
 for byte (``runs/eco.rst``, E6).
 
-Memory and cores of the side-by-side run
-----------------------------------------
+Memory measured before the release run
+--------------------------------------
 
 Each configuration's whole run was measured on this machine before the
 thread counts were chosen, with ``scripts/peak_memory.py`` around ``signoff
@@ -43,7 +171,7 @@ list removed, on the layouts of the first release run (the same
 ``final.def`` files), each sign-off with its own ``--out`` folder, so that
 none of that run's sign-off results was replaced (the own checks wrote over
 its own-check logs, whose lines are kept below). They ran side by side as
-the release run will:
+the release run was then to run:
 
 .. list-table::
    :header-rows: 1
@@ -136,9 +264,10 @@ checks' 4 threads beside them, so no phase asks for more than 15.
 ECO 1's audits took 11,474 s here, less than the rate of the first release
 run had let expect (about 4.5 h), so ECO 1 is no longer the longest part:
 ECO 2 at three cores (2 h 7 min) followed by the base (about 2.9 h) is. The
-whole ``make signoff`` should then take about 24 minutes of layouts, 24 of
-the lane and about five hours of top runs, about six hours in all, against
-eight and a half one at a time. Giving ECO 2 more cores would shorten it,
+whole ``make signoff`` was then expected to take about 24 minutes of
+layouts, 24 of the lane and about five hours of top runs, about six hours
+in all, against eight and a half one at a time (the release run above took
+5 h 9 min 43 s). Giving ECO 2 more cores would shorten it,
 but its memory at more cores was not measured, so it stays at three.
 
 First run, commit 9daa0b5 (not completed)
@@ -153,7 +282,7 @@ base top, both ECO revisions and their proofs) in 24 minutes, then ran
 ``signoff run --release`` on ``prf_lane``, ``prf_top``, ``prf_top_eco1``
 and ``prf_top_eco2`` one at a time, with the own checks of the base and of
 each ECO revision beside them. The verdict lines and figures of each run
-are in ``runs/release-1.0.txt``.
+are in ``runs/release-candidate1.txt``.
 
 ``prf_top_eco1``'s run was stopped by hand at 20:48 UTC, 1 h 51 min in,
 because it could not have ended within the session: its port audits had
