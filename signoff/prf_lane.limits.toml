@@ -38,3 +38,9 @@ uncertainty_ns = [0.010, 0.035]
 figure = "die_area_um2"
 min = 13000
 max = 14000
+
+# Power on the sustained workload at TT, with each macro at its analysis
+# figure: 12 mW of macros and at most 14 mW of cells
+[[goal]]
+figure = "power_mw"
+max = 26.0

@@ -109,3 +109,9 @@ min = 4.0
 [[goal]]
 figure = "die_area_um2"
 max = 100000
+
+# Power on the sustained workload at TT, with the four lanes: 4 x 26 mW of
+# lanes, 6 mW of checkpoint macros and at most 16 mW of the top's own cells
+[[goal]]
+figure = "power_mw"
+max = 126.0
