@@ -23,6 +23,25 @@ checkout. The verdict lines, figures and memory lines of each run are in
   same byte for byte (SHA-256 compared with the hashes kept in the working
   build folder), and the routed proofs of ECO 1 and ECO 2 each gave
   "register proof: 0 registers and 0 ports differ".
+  The hashes, which ``sha256sum build/*/final.def`` repeats on a rebuild
+  (``final.def`` of ``lane``, ``top``, ``eco1`` and ``eco2``):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Layout
+       - SHA-256 of ``final.def``
+     * - lane
+       - ``53901bf87948cd5e7e5a95c6fa9e50d508dc8312d5b236234a1813216437e72a``
+     * - base top
+       - ``23a599fa5b3b001f9c0101f903ab8c1de4bc4db3779f59cd15b01053611e9523``
+     * - ECO 1
+       - ``867004ce6a5d203cd5d277bf7233b34618a03f63325da9229c11b884386a4cf4``
+     * - ECO 2
+       - ``1cb26eea6cc08048d5e28ae00426dc6c63a7edea5f201c5d9398a8269aabc50a``
+
+  The same four hashes were read again on 2026-12-25 from the release run's
+  own build folder and from the hashes kept for the whole runs before it.
 - **Lane**, from 03:47:27, beside the own checks.
 - **Top revisions**, two at a time from 04:11:59: ``prf_top_eco1`` beside
   ``prf_top_eco2``, then ``prf_top`` in ECO 2's place from 06:09:42, with
