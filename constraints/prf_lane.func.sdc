@@ -36,8 +36,8 @@ set_input_delay {*}$outside -min 0 [get_ports wb_data*]
 set_input_delay {*}$outside -max 650 [get_ports ctl_rd_*]
 set_input_delay {*}$outside -min 0 [get_ports ctl_rd_*]
 
-# Controls from the centre registers
-set late_controls [get_ports {ctl_wr_* ctl_ld_* ctl_opd_* ctl_merge_sel* ctl_par_en*}]
+# Controls and writeback valids from the centre registers
+set late_controls [get_ports {ctl_wb_valid* ctl_wr_* ctl_ld_* ctl_opd_* ctl_merge_sel* ctl_par_en*}]
 set_input_delay {*}$outside -max 400 $late_controls
 set_input_delay {*}$outside -min 0 $late_controls
 

@@ -794,6 +794,12 @@ take the same ``ctl_`` inputs. Its ports other than ``clk``, ``rst_n``
      - ``n+3``
      - For each bank port: 0 takes the memory word, ``e+1`` takes entry ``e``
        of the bank's write buffer; and the parity check enable.
+   * - ``ctl_wb_valid[5:0]``
+     - in
+     - ``m``
+     - For each bus: a writeback sits in the port register. It opens the
+       clock gates of the bus's second data register in ``m`` and, one
+       cycle later, of its bypass slot.
    * - ``ctl_wr_en[3:0]``, ``ctl_wr_addr[23:0]``, ``ctl_wr_src[15:0]``
      - in
      - ``m+1``
@@ -823,12 +829,21 @@ rules, and the lane gives no defined result otherwise:
 * Unused codes (``ctl_opd_src`` 14 and 15, ``ctl_merge_sel`` above
   ``WB_DEPTH``, ``ctl_wr_src`` 6, 7 and ``8+WB_DEPTH`` up) are not driven.
   The lane gives zero data for them.
-* ``ctl_wr_en`` and ``ctl_ld_en`` are 0 while the lane is in reset.
+* ``ctl_wr_en``, ``ctl_ld_en`` and ``ctl_wb_valid`` are 0 while the lane is
+  in reset.
+* ``ctl_wr_src`` and ``ctl_ld_en`` name the second data register of a bus
+  only in the cycle after ``ctl_wb_valid`` of that bus, and ``ctl_opd_src``
+  names its bypass slot only in the cycle after that.
 
 The lane's ``rst_n`` clears its read-enable register and the ``opd_valid``
 and ``opd_perr`` flags. ``opd_perr`` is 0 whenever ``opd_valid`` is 0.
 ``sts_perr`` is combinational from the flag registers.
 
-The lane's bypass register takes all six second data registers at the end of
-``m+1`` and feeds the crossbar in ``m+2``. The memory model returns the old
+The second data register of a bus loads at the end of ``m`` only when
+``ctl_wb_valid`` of the bus is 1, and its bypass slot loads at the end of
+``m+1`` only in the cycle after. A bus without a writeback keeps its old
+word in both, so neither follows the data on an idle ``wb_data`` bus. The
+bypass slot feeds the crossbar in ``m+2``. Each bank's parity flops load
+only in a cycle that commits to the bank, behind one clock gate for each
+group of eight rows. The memory model returns the old
 word when a row is read at the edge that writes it.

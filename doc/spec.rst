@@ -180,9 +180,10 @@ centre and the data over each lane.
      - Data in the port register.
    * - ``m+1``
      - Schedule at the lanes (``ctl_wr_*``, ``ctl_ld_*``).
-     - Data in the second data register. Each bank writes its source into
-       both macros and the two parity flops of the row. Other writebacks load
-       their buffer entries. The bypass register takes all six buses.
+     - Data in the second data register of each bus that holds a
+       writeback. Each bank writes its source into both macros and the two
+       parity flops of the row. Other writebacks load their buffer entries.
+       The bypass register takes the buses that held a writeback in ``m``.
    * - ``m+2``
      -
      - Bypass register feeds the crossbar.

@@ -3,12 +3,15 @@
 // source (a second data register or a write-buffer entry) to both macros, and
 // the parity bits that come with the source to the row's parity flops. A read
 // presents its row to the macro in n+2 and takes the row's parity at the same
-// edge, so both see the state before a commit at that edge.
+// edge, so both see the state before a commit at that edge. The parity flops
+// sit behind one clock gate for each group of eight rows, opened only by a
+// commit to that group.
 module prf_bank
   import prf_pkg::*;
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // Reads from the top, cycle n+1
   input  logic [1:0]                          rd_en,
@@ -33,6 +36,8 @@ module prf_bank
   logic [LANE_BITS-1:0]               write_data;
   logic [1:0]                         write_parity;
   logic [REGS_PER_BANK-1:0][1:0]      parity;
+
+  localparam int PARITY_GROUPS = REGS_PER_BANK / 8;
 
   // Read input register
   always_ff @(posedge clk) begin
@@ -87,10 +92,29 @@ module prf_bank
   );
 
   // Parity flops
-  always_ff @(posedge clk) begin
-    if (wr_en) begin
-      parity[wr_addr] <= write_parity;
+  for (genvar g = 0; g < PARITY_GROUPS; g++) begin : g_parity
+
+    logic            group_write;
+    logic            group_clk;
+    logic [7:0][1:0] rows;
+
+    assign group_write = wr_en & (wr_addr[5:3] == 3'(g));
+
+    prf_clock_gate u_gate (
+      .clk(clk),
+      .enable(group_write),
+      .test_enable(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (group_write) begin
+        rows[wr_addr[2:0]] <= write_parity;
+      end
     end
+
+    assign parity[8 * g +: 8] = rows;
+
   end
 
   // Parity of the rows read, at the address edge

@@ -23,6 +23,7 @@ module prf_lane
   input  logic [7:0]    ctl_par_en,
 
   // South edge: writes
+  input  logic [5:0]    ctl_wb_valid,
   input  logic [3:0]    ctl_wr_en,
   input  logic [23:0]   ctl_wr_addr,
   input  logic [15:0]   ctl_wr_src,
@@ -45,7 +46,9 @@ module prf_lane
   // Writeback pipe
   prf_wb_pipe u_wb_pipe (
     .clk(clk),
+    .scan_en(scan_en),
     .wb_data(wb_data),
+    .wb_valid(ctl_wb_valid),
     .second_data(second_data),
     .second_parity(second_parity),
     .bypass_data(bypass_data)
@@ -112,6 +115,7 @@ module prf_lane
   prf_bank u_bank0 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .rd_en(ctl_rd_en[1:0]),
     .rd_addr(ctl_rd_addr[11:0]),
     .read_data(read_data[1:0]),
@@ -128,6 +132,7 @@ module prf_lane
   prf_bank u_bank1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .rd_en(ctl_rd_en[3:2]),
     .rd_addr(ctl_rd_addr[23:12]),
     .read_data(read_data[3:2]),
@@ -144,6 +149,7 @@ module prf_lane
   prf_bank u_bank2 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .rd_en(ctl_rd_en[5:4]),
     .rd_addr(ctl_rd_addr[35:24]),
     .read_data(read_data[5:4]),
@@ -160,6 +166,7 @@ module prf_lane
   prf_bank u_bank3 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .rd_en(ctl_rd_en[7:6]),
     .rd_addr(ctl_rd_addr[47:36]),
     .read_data(read_data[7:6]),

@@ -25,7 +25,7 @@ set pin_edge_margin 2.0
 set north_pins {wb_data opd_data opd_valid opd_perr}
 set south_west_pins {scan_in ctl_rd_en ctl_rd_addr ctl_opd_valid ctl_opd_src ctl_merge_sel ctl_par_en}
 set south_centre_pins {scan_en clk rst_n}
-set south_east_pins {ctl_wr_en ctl_wr_addr ctl_wr_src ctl_ld_en ctl_ld_bank ctl_ld_entry sts_perr scan_out}
+set south_east_pins {ctl_wb_valid ctl_wr_en ctl_wr_addr ctl_wr_src ctl_ld_en ctl_ld_bank ctl_ld_entry sts_perr scan_out}
 
 # Supply grid
 set strap_pitch 5.4
