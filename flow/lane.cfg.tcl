@@ -57,12 +57,15 @@ set place_density 0.62
 # Clock tree: buffers only, with the macros' clock pins hung on its leaves
 set macro_clock_pins {rclk wclk}
 set clock_estimate_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Leaves of BUFx4 and BUFx8 in clusters of up to 32 sinks at a 60 ps slew
+# drew about 15% less clock power at placement than BUFx12f leaves at
+# 50 ps, for a clock-pin slew well inside sign-off's limit (runs/power.rst)
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20
-set clock_max_slew 50
-set clock_cluster_size 24
+set clock_max_slew 60
+set clock_cluster_size 32
 
 # Repair after the tree and on the routed wires, with both corners loaded
 set setup_margin 10
