@@ -31,7 +31,7 @@ MERGE_GDS := python3 flow/merge_gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt --cel
 # Runs a command with its log in build/, and shows the log's end if it fails
 logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 
-.PHONY: ci ci-bench ci-abstract-lane ci-synth-top ci-early-top bench views synth-lane floorplan-lane scan-lane place-lane picture-lane \
+.PHONY: ci ci-bench ci-abstract-lane ci-synth-top ci-early-top bench bench-power bench-power-fails views synth-lane floorplan-lane scan-lane place-lane picture-lane \
         cts-lane route-lane final-lane gds-lane abstract-lane views-lane signoff-lane \
         synth-top floorplan-top scan-top place-top picture-top \
         cts-top route-top final-top gds-top views-top signoff-top \
@@ -241,6 +241,14 @@ ci-bench:
 
 bench:
 	$(BENCH)
+
+# Power bench beside the locked one, for information: idle and half-rate
+# runs in both simulators, and its bad inputs, each of which must fail
+bench-power:
+	$(POWER_BENCH)
+
+bench-power-fails:
+	$(POWER_BENCH) fails
 
 # The top in CI: synthesized on views of the placed lane, since CI does not
 # route the lane

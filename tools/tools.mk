@@ -20,3 +20,6 @@ REGISTER_PROOF_SCRIPT = tools/equivalence.py
 
 # Bench in both simulators
 BENCH = bash tools/run_bench.sh
+
+# Power bench (idle and half rate) in both simulators; with "fails", its bad inputs
+POWER_BENCH = bash tools/run_power_bench.sh
