@@ -3,18 +3,18 @@ prf_lane,bench_alloc_rate,4
 prf_lane,bench_cycles,1200
 prf_lane,bench_read_rate,8
 prf_lane,bench_write_rate,4
-prf_lane,cell_area_um2,4089.17
+prf_lane,cell_area_um2,4123.36
 prf_lane,core_area_um2,13087
 prf_lane,die_area_um2,13615.6
 prf_lane,excepted_endpoints,0
 prf_lane,exceptions,2
-prf_lane,hold_slack_ns,0.014803
+prf_lane,hold_slack_ns,0.009857
 prf_lane,period_ns,1.11111
-prf_lane,power_mw,27.3415
-prf_lane,setup_slack_ns,0.06621
-prf_lane,synth_cells,21454
-prf_lane,timed_endpoints,17818
-prf_lane,wire_length_um,311243
+prf_lane,power_mw,25.2147
+prf_lane,setup_slack_ns,0.074808
+prf_lane,synth_cells,21369
+prf_lane,timed_endpoints,17930
+prf_lane,wire_length_um,306012
 prf_top,bench_alloc_rate,4
 prf_top,bench_cycles,1200
 prf_top,bench_read_rate,8
