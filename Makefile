@@ -373,3 +373,22 @@ own-checks-fail:
 	  --out $(OWN_DIR)/cases/targets_lane > $(OWN_DIR)/cases/targets_lane.log 2>&1
 	grep 'MISS lane: utilization 51.2%' $(OWN_DIR)/cases/targets_lane.log
 	grep 'MISS clock clk' $(OWN_DIR)/cases/targets.log
+
+# Power by class and unit (scripts/power_report.py). The report must read its
+# small case, and stop on a line it cannot parse, an instance that the
+# netlist lacks and a missing netlist, each for that reason.
+POWER_CASES := build/power/cases
+POWER_REPORT := python3 scripts/power_report.py
+
+.PHONY: power-report-fails
+
+power-report-fails:
+	mkdir -p $(POWER_CASES)
+	$(POWER_REPORT) --table tests/cases/power_small.tsv --netlist tests/cases/power_small.v > $(POWER_CASES)/small.log
+	grep '^level total' $(POWER_CASES)/small.log
+	! $(POWER_REPORT) --table tests/cases/power_bad_line.tsv --netlist tests/cases/power_small.v > $(POWER_CASES)/bad_line.log 2>&1
+	grep 'FAIL, tests/cases/power_bad_line.tsv:7: cannot parse' $(POWER_CASES)/bad_line.log
+	! $(POWER_REPORT) --table tests/cases/power_absent.tsv --netlist tests/cases/power_small.v > $(POWER_CASES)/absent.log 2>&1
+	grep 'FAIL, 1 instances of the table are absent from the netlist .* u_c.extra' $(POWER_CASES)/absent.log
+	! $(POWER_REPORT) --table tests/cases/power_small.tsv --netlist tests/cases/power_missing.v > $(POWER_CASES)/missing.log 2>&1
+	grep 'FAIL, tests/cases/power_missing.v is missing' $(POWER_CASES)/missing.log
