@@ -256,3 +256,15 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - 284 (ECO 1), 141 (ECO 2)
      - as recorded
      - :doc:`release-1.0`
+   * - power-baseline
+     - lane, top, ECO 1, ECO 2
+     - 603e4c3 (sign-off's power tables of release-1.0)
+     - power by class and unit of the release run: lane 27.342 mW (cells 15.342, macros 12), top 132.925, ECO 1 133.008, ECO 2 133.018 mW, each equal to sign-off's ``power_mw``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`power`
