@@ -94,6 +94,7 @@ module prf_alloc
     .gnt_valid(ren_gnt_valid),
     .gnt_refused(ren_gnt_refused),
     .gnt_tag(ren_gnt_tag),
+    .create_valid(ckpt_valid),
     .create_thread(ckpt_thread),
     .create_slot(ckpt_slot),
     .create_pending(create_pending),

@@ -27,6 +27,7 @@ module prf_free_pool
   output logic [31:0]            gnt_tag,
 
   // Checkpoint create in its port cycle, and its row in the next
+  input  logic                   create_valid,
   input  logic                   create_thread,
   input  logic [2:0]             create_slot,
   output logic                   create_pending,
@@ -315,17 +316,50 @@ module prf_free_pool
   always_ff @(posedge clk) begin
     if (rst) begin
       alloc <= '0;
-      held <= '0;
       pending <= '0;
       rotation <= '0;
       bank_rows <= '0;
     end else begin
       alloc <= alloc_kept;
-      held <= held_next;
       pending <= pending_next;
       rotation <= rotation + 2'd1;
       bank_rows <= bank_rows_next;
     end
+  end
+
+  // Held-back vectors. A thread's vector changes only while it has a live
+  // checkpoint, with a create of the thread or with the last row of its
+  // walk, so its clock runs only then. The enable takes the create from
+  // its port register rather than the accepted create, which follows the
+  // grants.
+  logic [1:0]             held_enable;
+  logic [1:0]             held_clk;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      held_enable[t] = rst | live[t] | walk_last[t] | (create_valid & (create_thread == 1'(t)));
+    end
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_held
+    prf_clock_gate u_held_gate (
+      .clk(clk),
+      .enable(held_enable[t]),
+      .test_enable(scan_en),
+      .gated_clk(held_clk[t])
+    );
+
+    logic [255:0] held_register;
+
+    always_ff @(posedge held_clk[t]) begin
+      if (rst) begin
+        held_register <= '0;
+      end else begin
+        held_register <= held_next[t];
+      end
+    end
+
+    assign held[t] = held_register;
   end
 
   always_ff @(posedge clk) begin
