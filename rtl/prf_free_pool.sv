@@ -315,15 +315,77 @@ module prf_free_pool
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      alloc <= '0;
       pending <= '0;
       rotation <= '0;
       bank_rows <= '0;
     end else begin
-      alloc <= alloc_kept;
       pending <= pending_next;
       rotation <= rotation + 2'd1;
       bank_rows <= bank_rows_next;
+    end
+  end
+
+  // Allocation vectors in groups of 16 rows of one bank. A group changes
+  // only in reset, in a walk of its thread, with a release into it, or when
+  // last cycle's bank register holds a row of it for its thread, so its
+  // clock runs only then. The enable reads the bank register and the
+  // release port registers, never the grants that load the bank register.
+  logic [1:0][3:0][3:0]        release_group;
+  logic [3:0][3:0]             taken_group;
+  logic [1:0][3:0][3:0][15:0]  alloc_group;
+
+  always_comb begin
+    release_group = '0;
+    for (int j = 0; j < NUM_ALLOC; j++) begin
+      if (rel_valid[j]) begin
+        release_group[rel_thread[j]][rel_tag[8*j +: 2]][rel_tag[8*j+6 +: 2]] = 1'b1;
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int g = 0; g < 4; g++) begin
+        taken_group[b][g] = bank_rows[b][16*g +: 16] != '0;
+      end
+    end
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_alloc
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+      for (genvar g = 0; g < 4; g++) begin : g_group
+        logic         group_enable;
+        logic         group_clk;
+        logic [15:0]  group_register;
+
+        assign group_enable = rst | walk_apply[t] | release_group[t][b][g] | (taken_group[b][g] & (bank_thread[b] == 1'(t)));
+
+        prf_clock_gate u_alloc_gate (
+          .clk(clk),
+          .enable(group_enable),
+          .test_enable(scan_en),
+          .gated_clk(group_clk)
+        );
+
+        always_ff @(posedge group_clk) begin
+          for (int k = 0; k < 16; k++) begin
+            if (rst) begin
+              group_register[k] <= 1'b0;
+            end else begin
+              group_register[k] <= alloc_kept[t][4*(16*g+k)+b];
+            end
+          end
+        end
+
+        assign alloc_group[t][b][g] = group_register;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      for (int row = 0; row < REGS_PER_BANK; row++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          alloc[t][4*row+b] = alloc_group[t][b][row / 16][row % 16];
+        end
+      end
     end
   end
 
