@@ -189,6 +189,7 @@ module prf_top
   prf_write_ctrl u_write_ctrl (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .wb_valid(wb_valid),
     .wb_tag(wb_tag),
     .wb_credit(wb_credit),

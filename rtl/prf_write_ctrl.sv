@@ -12,6 +12,7 @@ module prf_write_ctrl
 (
   input  logic                                     clk,
   input  logic                                     rst,
+  input  logic                                     scan_en,
 
   // Writeback pins
   input  logic [5:0]                               wb_valid,
@@ -241,13 +242,40 @@ module prf_write_ctrl
 
   // Written since reset, set as each write is scheduled to commit. A read
   // checks parity only on a memory word, which is always committed by then.
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < NUM_REGS; t++) begin
-      if (rst) begin
-        written[t] <= 1'b0;
-      end else if (commit_onehot[t % NUM_BANKS][t / NUM_BANKS]) begin
-        written[t] <= 1'b1;
+  // Each group of 16 rows of a bank has its own clock, which runs only in
+  // reset and for a commit to a row of the group that is not yet written.
+  logic [NUM_BANKS-1:0][3:0][15:0] written_group;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_written
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      logic         group_enable;
+      logic         group_clk;
+      logic [15:0]  group_register;
+
+      assign group_enable = rst | (commit[b] & (commit_row[b][5:4] == 2'(g)) & ~group_register[commit_row[b][3:0]]);
+
+      prf_clock_gate u_written_gate (
+        .clk(clk),
+        .enable(group_enable),
+        .test_enable(scan_en),
+        .gated_clk(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        if (rst) begin
+          group_register <= '0;
+        end else begin
+          group_register <= group_register | commit_onehot[b][16*g +: 16];
+        end
       end
+
+      assign written_group[b][g] = group_register;
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < NUM_REGS; t++) begin
+      written[t] = written_group[t % NUM_BANKS][t / 64][(t / NUM_BANKS) % 16];
     end
   end
 
