@@ -158,8 +158,11 @@ picks the first of these that applies:
      - ``written_since_reset[T]``
 
 The top keeps its plan of the write buffers one cycle ahead of the lanes, so
-the compare uses a registered copy of the plan to see what the lane holds in
-``n+2``.
+the compare uses a registered copy of the plan's valid bits to see which
+entries the lane holds in ``n+2``. The rows need no copy. The plan loads an
+entry's row only while the entry is free (see *Credits*), so in the next
+cycle the registered valid bit is still 0, and while it is 1 the plan's row
+is the one the lane holds.
 
 Write pipeline
 --------------

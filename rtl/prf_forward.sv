@@ -6,7 +6,10 @@
 // writeback of n+1 is taken from the lanes' bypass, else the matching buffer
 // entry through the merge, else the memory word, whose parity is
 // checked only for a register written since reset. The lanes' buffers lag the
-// plan state by one cycle, so the compare uses a registered copy of it.
+// plan state by one cycle, so the compare uses a registered copy of the plan's
+// valid bits. The plan's rows need no copy: an entry's row is loaded only
+// while the entry is free in the plan, so its registered valid bit is still 0
+// in the next cycle, and whenever that bit is 1 the row has not changed since.
 module prf_forward
   import prf_pkg::*;
 (
@@ -51,13 +54,11 @@ module prf_forward
     late_tag <= new_tag;
   end
 
-  // Lane view of the write buffers
-  logic [NUM_BANKS-1:0][WB_DEPTH-1:0]      view_valid;
-  logic [NUM_BANKS-1:0][WB_DEPTH-1:0][5:0] view_row;
+  // Entries valid in the lanes
+  logic [NUM_BANKS-1:0][WB_DEPTH-1:0] view_valid;
 
   always_ff @(posedge clk) begin
     view_valid <= plan_valid;
-    view_row <= plan_row;
   end
 
   // Compare for each bank port
@@ -82,7 +83,7 @@ module prf_forward
       end
 
       for (int e = 0; e < WB_DEPTH; e++) begin
-        entry_match[q][e] = view_valid[q / 2][e] && view_row[q / 2][e] == read_row[q];
+        entry_match[q][e] = view_valid[q / 2][e] && plan_row[q / 2][e] == read_row[q];
       end
       entry_hit[q] = entry_match[q] != '0;
 
