@@ -163,14 +163,24 @@ module prf_write_ctrl
     end
   end
 
-  // Entry rows, six bits each, loaded through a mux
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int e = 0; e < WB_DEPTH; e++) begin
-        if (row_load[b][e]) begin
-          plan_row[b][e] <= load_row[b][e];
-        end
+  // Entry rows, six bits each, each clocked only when it loads
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_plan
+    for (genvar e = 0; e < WB_DEPTH; e++) begin : g_entry
+      logic        row_clk;
+      logic [5:0]  row_register;
+
+      prf_clock_gate u_row_gate (
+        .clk(clk),
+        .enable(row_load[b][e]),
+        .test_enable(scan_en),
+        .gated_clk(row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        row_register <= load_row[b][e];
       end
+
+      assign plan_row[b][e] = row_register;
     end
   end
 
