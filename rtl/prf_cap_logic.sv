@@ -94,18 +94,70 @@ module prf_cap_logic (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || interval == '0 || write_hit[ADDR_INTERVAL]) begin
-      interval_count <= '0;
-      stall_count <= '0;
-    end else if (interval_end) begin
-      interval_count <= '0;
-      stall_count <= '0;
-    end else begin
-      interval_count <= interval_count + 16'd1;
-      stall_count <= stall_total;
+  // Interval counters. While INTERVAL is 0 they hold the 0 that reset or
+  // the write of INTERVAL left in them, so their clocks stop; a stall count
+  // also stops while its thread does not stall and the interval goes on.
+  logic                   count_enable;
+  logic                   count_clk;
+  logic [1:0]             stall_enable;
+  logic [1:0]             stall_clk;
+
+  always_comb begin
+    count_enable = rst | write_hit[ADDR_INTERVAL] | (interval != '0);
+    for (int t = 0; t < 2; t++) begin
+      stall_enable[t] = rst | write_hit[ADDR_INTERVAL] | interval_end | miss_stall[t];
     end
   end
+
+  prf_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_enable),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst || interval == '0 || write_hit[ADDR_INTERVAL]) begin
+      interval_count <= '0;
+    end else if (interval_end) begin
+      interval_count <= '0;
+    end else begin
+      interval_count <= interval_count + 16'd1;
+    end
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_stall
+    prf_clock_gate u_stall_gate (
+      .clk(clk),
+      .enable(stall_enable[t]),
+      .test_enable(scan_en),
+      .gated_clk(stall_clk[t])
+    );
+
+    logic [15:0] stall_register;
+
+    always_ff @(posedge stall_clk[t]) begin
+      if (rst || interval == '0 || write_hit[ADDR_INTERVAL]) begin
+        stall_register <= '0;
+      end else if (interval_end) begin
+        stall_register <= '0;
+      end else begin
+        stall_register <= stall_total[t];
+      end
+    end
+
+    assign stall_count[t] = stall_register;
+  end
+
+  // Clock of the registers taken at an interval's end
+  logic                   stall_last_clk;
+
+  prf_clock_gate u_stall_last_gate (
+    .clk(clk),
+    .enable(rst | interval_end),
+    .test_enable(scan_en),
+    .gated_clk(stall_last_clk)
+  );
 
   // Cap move, first stage: rooms of the stalled thread
   logic [1:0][8:0]        source_room;
@@ -133,7 +185,8 @@ module prf_cap_logic (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Taken at the interval's end, the only cycle whose values a move uses
+  always_ff @(posedge stall_last_clk) begin
     move_source <= stalled[1];
     source_room_held <= stalled[1] ? source_room[1] : source_room[0];
     other_room_held <= stalled[1] ? other_room[1] : other_room[0];
@@ -172,7 +225,17 @@ module prf_cap_logic (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Taken only in the cycle before a move can land
+  logic                   move_value_clk;
+
+  prf_clock_gate u_move_value_gate (
+    .clk(clk),
+    .enable(move_armed),
+    .test_enable(scan_en),
+    .gated_clk(move_value_clk)
+  );
+
+  always_ff @(posedge move_value_clk) begin
     move_value <= move_value_next;
   end
 
@@ -299,15 +362,6 @@ module prf_cap_logic (
   end
 
   // Stall counts of the last complete interval
-  logic                   stall_last_clk;
-
-  prf_clock_gate u_stall_last_gate (
-    .clk(clk),
-    .enable(rst | interval_end),
-    .test_enable(scan_en),
-    .gated_clk(stall_last_clk)
-  );
-
   always_ff @(posedge stall_last_clk) begin
     if (rst) begin
       stall_last <= '0;
