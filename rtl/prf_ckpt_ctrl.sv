@@ -61,7 +61,16 @@ module prf_ckpt_ctrl (
   logic [5:0]             write_id;
   logic [1:0]             write_pending;
 
-  always_ff @(posedge clk) begin
+  logic                   write_id_clk;
+
+  prf_clock_gate u_write_id_gate (
+    .clk(clk),
+    .enable(create_valid),
+    .test_enable(scan_en),
+    .gated_clk(write_id_clk)
+  );
+
+  always_ff @(posedge write_id_clk) begin
     write_id <= create_id;
   end
 
@@ -76,36 +85,57 @@ module prf_ckpt_ctrl (
   end
 
   // Live checkpoints. The create decision comes late from the free pool,
-  // so it only picks between counts worked out ahead.
+  // so it only picks between counts worked out ahead. A thread's state is
+  // clocked only in reset, with a create or free of the thread in its port
+  // register, and with the last row of its walk.
   logic [1:0][5:0]        target;
   logic [1:0][6:0]        count_after_free;
   logic [1:0][6:0]        count_after_create;
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 2; t++) begin
+  for (genvar t = 0; t < 2; t++) begin : g_live
+    logic         live_enable;
+    logic         live_clk;
+    logic [5:0]   oldest_register;
+    logic [5:0]   youngest_register;
+    logic [6:0]   count_register;
+
+    assign live_enable = rst | (create_valid & (create_thread == 1'(t))) | free[t] | walk_last[t];
+
+    prf_clock_gate u_live_gate (
+      .clk(clk),
+      .enable(live_enable),
+      .test_enable(scan_en),
+      .gated_clk(live_clk)
+    );
+
+    always_ff @(posedge live_clk) begin
       if (rst) begin
-        oldest[t] <= '0;
-        youngest[t] <= '0;
-        live_count[t] <= '0;
+        oldest_register <= '0;
+        youngest_register <= '0;
+        count_register <= '0;
       end else if (walk_apply[t] && walk_last[t]) begin
-        youngest[t] <= target[t];
-        live_count[t] <= 7'(6'(target[t] - oldest[t])) + 7'd1;
+        youngest_register <= target[t];
+        count_register <= 7'(6'(target[t] - oldest[t])) + 7'd1;
       end else begin
         if (create_accept[t]) begin
-          youngest[t] <= create_id;
+          youngest_register <= create_id;
         end
         if (create_accept[t] && count_after_free[t] == '0) begin
-          oldest[t] <= create_id;
+          oldest_register <= create_id;
         end else if (free_accept[t]) begin
-          oldest[t] <= oldest[t] + 6'd1;
+          oldest_register <= oldest[t] + 6'd1;
         end
         if (create_accept[t]) begin
-          live_count[t] <= count_after_create[t];
+          count_register <= count_after_create[t];
         end else begin
-          live_count[t] <= count_after_free[t];
+          count_register <= count_after_free[t];
         end
       end
     end
+
+    assign oldest[t] = oldest_register;
+    assign youngest[t] = youngest_register;
+    assign live_count[t] = count_register;
   end
 
   always_comb begin
@@ -149,21 +179,40 @@ module prf_ckpt_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 2; t++) begin
+  // Walk target and row address, clocked only from the flush to the end
+  // of the reads
+  for (genvar t = 0; t < 2; t++) begin : g_address
+    logic         address_enable;
+    logic         address_clk;
+    logic [5:0]   target_register;
+    logic [5:0]   address_register;
+
+    assign address_enable = flush_start[t] | reading[t];
+
+    prf_clock_gate u_address_gate (
+      .clk(clk),
+      .enable(address_enable),
+      .test_enable(scan_en),
+      .gated_clk(address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       if (flush_start[t]) begin
-        target[t] <= flush_id[6*t +: 6];
+        target_register <= flush_id[6*t +: 6];
       end
       if (flush_start[t] && flush_id[6*t +: 6] == youngest[t]) begin
-        read_addr[t] <= flush_id[6*t +: 6];
+        address_register <= flush_id[6*t +: 6];
       end else if (flush_start[t]) begin
-        read_addr[t] <= flush_id[6*t +: 6] + 6'd1;
+        address_register <= flush_id[6*t +: 6] + 6'd1;
       end else if (reading[t] && read_addr[t] == youngest[t]) begin
-        read_addr[t] <= target[t];
+        address_register <= target[t];
       end else if (reading[t]) begin
-        read_addr[t] <= read_addr[t] + 6'd1;
+        address_register <= read_addr[t] + 6'd1;
       end
     end
+
+    assign target[t] = target_register;
+    assign read_addr[t] = address_register;
   end
 
   always_ff @(posedge clk) begin

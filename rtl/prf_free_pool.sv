@@ -508,7 +508,17 @@ module prf_free_pool
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Releases of the cycle in which the partial counts are taken
+  logic                   releases_clk;
+
+  prf_clock_gate u_releases_gate (
+    .clk(clk),
+    .enable(recount_load != '0),
+    .test_enable(scan_en),
+    .gated_clk(releases_clk)
+  );
+
+  always_ff @(posedge releases_clk) begin
     recount_releases <= release_count;
   end
 
