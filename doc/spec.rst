@@ -462,6 +462,56 @@ synchronizer, and the constraints time it as an ordinary 2:1 relation. In
 with an enable of 8 bits or more gets a ``prf_clock_gate``, whose test enable
 is ``scan_en``, so in shift mode every gate is open.
 
+The top also gates groups that are loaded in every cycle in the RTL's terms
+but change only in some, to save clock power on the sustained workload. Each
+enable covers every cycle in which its group can change and comes from
+registers. None is taken from the allocation loop's grants, so the gates add
+nothing to the loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates x bits
+     - Enable
+   * - held-back vectors
+     - 2 x 256
+     - reset, a live checkpoint, a create of the thread in its port register,
+       or the last row of its walk
+   * - allocation vectors
+     - 32 x 16, a thread's 16 rows of a bank
+     - reset, a walk of the thread, a release into the rows, or a row of
+       them in last cycle's bank register for the thread
+   * - written-since-reset flags
+     - 16 x 16, 16 rows of a bank
+     - reset, or a commit to one of the rows whose flag is clear
+   * - plan rows
+     - 24 x 6
+     - the entry loads
+   * - load bank and entry to the lanes
+     - 6 x 5
+     - reset, or the bus loads
+   * - one-cycle-old writeback tags
+     - 6 x 8
+     - the bus is valid
+   * - interval and stall counts
+     - 1 x 16, 2 x 16
+     - reset, a write of ``INTERVAL``, and ``INTERVAL`` not 0; a stall count
+       only at the interval's end or when its thread stalls
+   * - move rooms, step and new caps
+     - 28 (with ``STALL0`` and ``STALL1``), 1 x 18
+     - the interval's end; ``move_armed``
+   * - checkpoint ids and live count
+     - 2 x 19
+     - reset, a create or free of the thread in its port register, or the
+       last row of its walk
+   * - walk target and row address
+     - 2 x 12
+     - the flush starts, or rows are being read
+   * - create id, recount releases
+     - 1 x 6, 1 x 6
+     - a create in its port register; a recount load
+
 The top's tree feeds each lane's clock pin early by that lane's own insertion
 delay, which its timing view carries. Lane and top registers then see the
 same mean arrival, and the port budgets below, all counted from that mean
