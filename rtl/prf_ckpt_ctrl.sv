@@ -180,7 +180,7 @@ module prf_ckpt_ctrl (
   end
 
   // Walk target and row address, clocked only from the flush to the end
-  // of the reads
+  // of the reads, so that past the flush every edge is a read
   for (genvar t = 0; t < 2; t++) begin : g_address
     logic         address_enable;
     logic         address_clk;
@@ -204,9 +204,9 @@ module prf_ckpt_ctrl (
         address_register <= flush_id[6*t +: 6];
       end else if (flush_start[t]) begin
         address_register <= flush_id[6*t +: 6] + 6'd1;
-      end else if (reading[t] && read_addr[t] == youngest[t]) begin
+      end else if (read_addr[t] == youngest[t]) begin
         address_register <= target[t];
-      end else if (reading[t]) begin
+      end else begin
         address_register <= read_addr[t] + 6'd1;
       end
     end
