@@ -824,9 +824,6 @@ rules, and the lane gives no defined result otherwise:
   ``WB_DEPTH``, ``ctl_wr_src`` 6, 7 and ``8+WB_DEPTH`` up) are not driven.
   The lane gives zero data for them.
 * ``ctl_wr_en`` and ``ctl_ld_en`` are 0 while the lane is in reset.
-* ``ctl_ld_bank`` and ``ctl_ld_entry`` of bus ``j`` keep their last loaded
-  value while ``ctl_ld_en[j]`` is 0, and are 0 after reset until the bus
-  first loads.
 
 The lane's ``rst_n`` clears its read-enable register and the ``opd_valid``
 and ``opd_perr`` flags. ``opd_perr`` is 0 whenever ``opd_valid`` is 0.

@@ -488,12 +488,6 @@ nothing to the loop.
    * - plan rows
      - 24 x 6
      - the entry loads
-   * - load bank and entry to the lanes
-     - 6 x 5
-     - reset, or the bus loads
-   * - one-cycle-old writeback tags
-     - 6 x 8
-     - the bus is valid
    * - interval and stall counts
      - 1 x 16, 2 x 16
      - reset, a write of ``INTERVAL``, and ``INTERVAL`` not 0; a stall count

@@ -14,7 +14,6 @@ module prf_forward
   import prf_pkg::*;
 (
   input  logic                                     clk,
-  input  logic                                     scan_en,
 
   // Arbitration registers
   input  logic [47:0]                              ctl_rd_addr,
@@ -46,31 +45,13 @@ module prf_forward
     port_bank_port <= read_bank_port;
   end
 
-  // Writebacks of the previous port cycle. The compare reads a bus's tag
-  // only with its valid, so the tag is clocked only then.
+  // Writebacks of the previous port cycle
   logic [NUM_WB-1:0]      late_valid;
   logic [NUM_WB-1:0][7:0] late_tag;
 
   always_ff @(posedge clk) begin
     late_valid <= new_valid;
-  end
-
-  for (genvar j = 0; j < NUM_WB; j++) begin : g_late
-    logic        tag_clk;
-    logic [7:0]  tag_register;
-
-    prf_clock_gate u_tag_gate (
-      .clk(clk),
-      .enable(new_valid[j]),
-      .test_enable(scan_en),
-      .gated_clk(tag_clk)
-    );
-
-    always_ff @(posedge tag_clk) begin
-      tag_register <= new_tag[j];
-    end
-
-    assign late_tag[j] = tag_register;
+    late_tag <= new_tag;
   end
 
   // Entries valid in the lanes

@@ -214,7 +214,6 @@ module prf_top
 
   prf_forward u_forward (
     .clk(clk),
-    .scan_en(scan_en),
     .ctl_rd_addr(ctl_rd_addr),
     .read_won(read_won),
     .read_bank_port(read_bank_port),

@@ -207,37 +207,10 @@ module prf_write_ctrl
     ctl_wr_addr <= commit_row;
     ctl_wr_src <= commit_src;
     ctl_ld_en <= bus_load;
-  end
-
-  // A bus's bank and entry keep their last load while the bus does not
-  // load, so that their spine wires to the lanes stay still
-  for (genvar j = 0; j < NUM_WB; j++) begin : g_load
-    logic        load_enable;
-    logic        load_clk;
-    logic [1:0]  bank_register;
-    logic [2:0]  entry_register;
-
-    assign load_enable = rst | bus_load[j];
-
-    prf_clock_gate u_load_gate (
-      .clk(clk),
-      .enable(load_enable),
-      .test_enable(scan_en),
-      .gated_clk(load_clk)
-    );
-
-    always_ff @(posedge load_clk) begin
-      if (rst) begin
-        bank_register <= '0;
-        entry_register <= '0;
-      end else begin
-        bank_register <= new_tag[j][1:0];
-        entry_register <= bus_entry[j];
-      end
+    for (int j = 0; j < NUM_WB; j++) begin
+      ctl_ld_bank[2*j +: 2] <= new_tag[j][1:0];
+      ctl_ld_entry[3*j +: 3] <= bus_entry[j];
     end
-
-    assign ctl_ld_bank[2*j +: 2] = bank_register;
-    assign ctl_ld_entry[3*j +: 3] = entry_register;
   end
 
   // Credits: WB_DEPTH+1 after reset, then one for every commit
