@@ -27,6 +27,7 @@ module prf_free_pool
   output logic [31:0]            gnt_tag,
 
   // Checkpoint create in its port cycle, and its row in the next
+  input  logic                   create_valid,
   input  logic                   create_thread,
   input  logic [2:0]             create_slot,
   output logic                   create_pending,
@@ -314,18 +315,113 @@ module prf_free_pool
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      alloc <= '0;
-      held <= '0;
       pending <= '0;
       rotation <= '0;
       bank_rows <= '0;
     end else begin
-      alloc <= alloc_kept;
-      held <= held_next;
       pending <= pending_next;
       rotation <= rotation + 2'd1;
       bank_rows <= bank_rows_next;
     end
+  end
+
+  // Allocation vectors in groups of 16 rows of one bank. A group changes
+  // only in reset, in a walk of its thread, with a release into it, or when
+  // last cycle's bank register holds a row of it for its thread, so its
+  // clock runs only then. The enable reads the bank register and the
+  // release port registers, never the grants that load the bank register.
+  logic [1:0][3:0][3:0]        release_group;
+  logic [3:0][3:0]             taken_group;
+  logic [1:0][3:0][3:0][15:0]  alloc_group;
+
+  always_comb begin
+    release_group = '0;
+    for (int j = 0; j < NUM_ALLOC; j++) begin
+      if (rel_valid[j]) begin
+        release_group[rel_thread[j]][rel_tag[8*j +: 2]][rel_tag[8*j+6 +: 2]] = 1'b1;
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int g = 0; g < 4; g++) begin
+        taken_group[b][g] = bank_rows[b][16*g +: 16] != '0;
+      end
+    end
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_alloc
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+      for (genvar g = 0; g < 4; g++) begin : g_group
+        logic         group_enable;
+        logic         group_clk;
+        logic [15:0]  group_register;
+
+        assign group_enable = rst | walk_apply[t] | release_group[t][b][g] | (taken_group[b][g] & (bank_thread[b] == 1'(t)));
+
+        prf_clock_gate u_alloc_gate (
+          .clk(clk),
+          .enable(group_enable),
+          .test_enable(scan_en),
+          .gated_clk(group_clk)
+        );
+
+        always_ff @(posedge group_clk) begin
+          for (int k = 0; k < 16; k++) begin
+            if (rst) begin
+              group_register[k] <= 1'b0;
+            end else begin
+              group_register[k] <= alloc_kept[t][4*(16*g+k)+b];
+            end
+          end
+        end
+
+        assign alloc_group[t][b][g] = group_register;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      for (int row = 0; row < REGS_PER_BANK; row++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          alloc[t][4*row+b] = alloc_group[t][b][row / 16][row % 16];
+        end
+      end
+    end
+  end
+
+  // Held-back vectors. A thread's vector changes only while it has a live
+  // checkpoint, with a create of the thread or with the last row of its
+  // walk, so its clock runs only then. The enable takes the create from
+  // its port register rather than the accepted create, which follows the
+  // grants.
+  logic [1:0]             held_enable;
+  logic [1:0]             held_clk;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      held_enable[t] = rst | live[t] | walk_last[t] | (create_valid & (create_thread == 1'(t)));
+    end
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_held
+    prf_clock_gate u_held_gate (
+      .clk(clk),
+      .enable(held_enable[t]),
+      .test_enable(scan_en),
+      .gated_clk(held_clk[t])
+    );
+
+    logic [255:0] held_register;
+
+    always_ff @(posedge held_clk[t]) begin
+      if (rst) begin
+        held_register <= '0;
+      end else begin
+        held_register <= held_next[t];
+      end
+    end
+
+    assign held[t] = held_register;
   end
 
   always_ff @(posedge clk) begin
@@ -412,7 +508,17 @@ module prf_free_pool
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Releases of the cycle in which the partial counts are taken
+  logic                   releases_clk;
+
+  prf_clock_gate u_releases_gate (
+    .clk(clk),
+    .enable(recount_load != '0),
+    .test_enable(scan_en),
+    .gated_clk(releases_clk)
+  );
+
+  always_ff @(posedge releases_clk) begin
     recount_releases <= release_count;
   end
 
