@@ -200,3 +200,69 @@ has not run yet.
        prf_top_eco1: 30 passed" (``runs/eco.rst``, E5); release run of
        release 1.0 at 603e4c3: "SIGNOFF PASS prf_top_eco1: 31 passed; not
        applicable: antenna, rebuilt, faults" (``runs/release-1.0.rst``)
+
+Power gates of release 1.1
+--------------------------
+
+The clock gates added for release 1.1 change which enables clock which
+registers, so each change was read again by a reviewer who had no part in
+it, with the statement of work, the plan, the specification and the RTL.
+PR-01 to PR-05 come from the reading of the lane's gates (commit b9c07a2).
+That reading found no functional fault: a monitor beside the bench compared
+every gated register with an ungated copy whenever something read it, over
+the twelve bench runs in Verilator and two in the simulator, with no
+mismatch. Two wrong gate timings tried on purpose (the bypass gate a cycle
+early, the second data gate a cycle late) failed both the monitor and the
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PR-01
+     - The interface said that ``ctl_wr_en`` and ``ctl_ld_en`` are 0 while
+       the lane is in reset. A drain that the top schedules in the first
+       cycle of its reset reaches the lane in the lane's first reset cycle
+       (``+test=reset_core``, bank 3, entry 5).
+     - none
+     - The rule now says that those two can be 1 in the first cycles of the
+       lane's reset, and why that is harmless: the written-since-reset bit of
+       the row is cleared, and the cleared plan no longer names the entry.
+     - ``doc/interface.rst``, lane partition ports; the reviewer's monitor in
+       the reset runs (not kept in the repository)
+   * - PR-02
+     - The lane floorplan's pin table still gave 220 south pins and 208
+       ``ctl_`` pins; the new ``ctl_wb_valid[5:0]`` makes 226 and 214.
+     - none
+     - Table updated.
+     - The lane's LEF
+   * - PR-03
+     - ``ctl_wb_valid`` leaves the top through a gate (``port_valid`` and not
+       ``rst``) and the schedule's buffers, and reaches lane 3 at 627 ps
+       after the mean clock arrival, against the lane's late-control budget
+       of 400 ps. Register-driven controls already reach 555 ps at lane 3
+       (``ctl_wr_en[3]``), so the budget was optimistic before this change.
+     - margin
+     - Not changed in this release. The lane's own run times these inputs
+       against 400 ps and so overstates their slack; flat timing, which
+       the top is judged by, gives +213 ps to the gates of
+       ``ctl_wb_valid``. Listed in the README's known weaknesses.
+     - ``make own-flat``
+   * - PR-04
+     - Only the lane had been signed off again; the top and both ECO
+       revisions run on a base whose lanes have new pins and nets.
+     - sign-off
+     - The top and both ECO revisions are rebuilt and run again on the new
+       base (``runs/power.rst``).
+     - ``make signoff``
+   * - PR-05
+     - The interface named the ``n+3`` and ``m+1`` groups as used straight
+       from the pins, but not ``ctl_wb_valid``.
+     - none
+     - Sentence added.
+     - ``doc/interface.rst``

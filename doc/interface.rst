@@ -817,7 +817,9 @@ take the same ``ctl_`` inputs. Its ports other than ``clk``, ``rst_n``
 
 The Cycle column gives the cycle in which the top drives the pins. The lane
 registers ``ctl_rd_*`` at the end of ``n+1``, and uses the ``n+3`` and
-``m+1`` groups straight from the pins in that cycle. The top keeps to these
+``m+1`` groups straight from the pins in that cycle. ``ctl_wb_valid`` also
+goes straight from the pins to the clock gates of the second data register,
+and is registered at the end of ``m`` for the bypass slot's gate. The top keeps to these
 rules, and the lane gives no defined result otherwise:
 
 * ``ctl_opd_valid[p]`` with a source ``q`` below 8 follows ``ctl_rd_en[q]``
@@ -829,8 +831,12 @@ rules, and the lane gives no defined result otherwise:
 * Unused codes (``ctl_opd_src`` 14 and 15, ``ctl_merge_sel`` above
   ``WB_DEPTH``, ``ctl_wr_src`` 6, 7 and ``8+WB_DEPTH`` up) are not driven.
   The lane gives zero data for them.
-* ``ctl_wr_en``, ``ctl_ld_en`` and ``ctl_wb_valid`` are 0 while the lane is
-  in reset.
+* ``ctl_wb_valid`` is 0 while the core reset is asserted. ``ctl_wr_en`` and
+  ``ctl_ld_en`` can still be 1 in the first cycles of the lane's reset, for
+  a drain or a load that the top scheduled before the reset cleared its
+  plan. Such a drain writes a row whose written-since-reset bit the reset
+  clears, so no read checks its parity, and such a load fills an entry that
+  the cleared plan no longer names.
 * ``ctl_wr_src`` and ``ctl_ld_en`` name the second data register of a bus
   only in the cycle after ``ctl_wb_valid`` of that bus, and ``ctl_opd_src``
   names its bypass slot only in the cycle after that.

@@ -579,8 +579,8 @@ routes on M1 to M6 and brings its supplies out on M6.
      - ``wb_data`` (384), ``opd_data`` (512), ``opd_valid``, ``opd_perr``,
        on M5 at about 0.17 um a pin
    * - south
-     - 220
-     - ``ctl_`` (208) read controls west and write controls east,
+     - 226
+     - ``ctl_`` (214) read controls west and write controls east,
        ``sts_perr``, ``clk``, ``rst_n``, scan at the centre
    * - east, west
      - 0
