@@ -73,15 +73,16 @@ set place_density 0.62
 # its leaves; the lanes are sinks balanced by their own insertion delay
 set macro_clock_pins {clk}
 set clock_estimate_layer M5
-# Leaves of BUFx4 and BUFx8 in clusters of up to 32 sinks at a 60 ps slew
-# drew about 15% less clock power at placement than BUFx12f leaves at
-# 50 ps, for a clock-pin slew well inside sign-off's limit (runs/power.rst)
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# BUFx12f leaves stay at the top. With BUFx4 and BUFx8 leaves, as in the
+# lane, the tree's registers were clocked about 55 ps later at the same
+# placement, and the reset's pin-to-synchronizer bound, whose arrival counts
+# from their mean clock arrival, failed (runs/power.rst)
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20
-set clock_max_slew 60
-set clock_cluster_size 32
+set clock_max_slew 50
+set clock_cluster_size 24
 
 # Repair after the tree and on the routed wires, with both corners loaded
 set setup_margin 10
