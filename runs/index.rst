@@ -268,3 +268,27 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - n/a
      - n/a
      - :doc:`power`
+   * - top-gating-1
+     - top
+     - c3d535c
+     - flow's final stage, sign-off power check: 15.87 mW of own cells
+     - +38.4
+     - 0
+     - +12.1 (FF)
+     - not recorded
+     - 0
+     - 38,190
+     - 4,816.9 cells, 92,334.1 core
+     - :doc:`top-clock-gating`
+   * - top-gating-2
+     - top
+     - c584e7e
+     - flow's final stage, sign-off power check: 15.87 mW of own cells; flat timing in both modes
+     - +26.2
+     - 0
+     - +12.1 (FF)
+     - 25 tracks on 24 gcell edges, 0 short
+     - 0
+     - 37,124
+     - 4,773.3 cells, 92,334.1 core
+     - :doc:`top-clock-gating`
