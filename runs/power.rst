@@ -32,8 +32,8 @@ internal and switching parts (``--json`` writes the figures).
   cells, that is the unit of each register, clock gate enable, macro or
   block input at the cone's ends; *scan* for the scan pins SE and SI,
   *outputs* for an output port. A cell whose cone reaches several units is
-  shared equally among them (1,451 cells and 2.0 mW of the lane, 1,828
-  cells and 0.66 mW of the top). ``--rule fanin`` uses the units whose
+  shared equally among them (1,451 cells and 2.0 mW of the lane, 2,761
+  cells and 2.2 mW of the top). ``--rule fanin`` uses the units whose
   outputs reach the cell's inputs instead (*inputs* for input ports).
 
 The script stops on a line of the table that it cannot parse, a missing
