@@ -392,3 +392,38 @@ power-report-fails:
 	grep 'FAIL, 1 instances of the table are absent from the netlist .* u_c.extra' $(POWER_CASES)/absent.log
 	! $(POWER_REPORT) --table tests/cases/power_small.tsv --netlist tests/cases/power_missing.v > $(POWER_CASES)/missing.log 2>&1
 	grep 'FAIL, tests/cases/power_missing.v is missing' $(POWER_CASES)/missing.log
+
+# The flow's own power report of a layout stage on a bench's activity
+# (scripts/power_stage.py): the stage's netlist simulated under the bench in
+# Verilator, gate level (the lane in the top's bench at dut.u_lane0, the top
+# with its lanes as RTL), that activity on the stage's layout in openroad at
+# TT with parasitics from a global route of its own (PARASITICS=placement
+# for the placement estimate; the final stage's SPEF where there is one),
+# and the report by class and unit with the macros' analysis power and, at
+# the top, the lane's total for each lane (from power-lane at the same
+# stage, or LANE_MW). Output in build/power/LEVEL_STAGE[TAG]; runs/power.rst
+# gives each stage's offset from sign-off. For example
+#   make power-lane STAGE=cts
+#   make power-top STAGE=cts                  (after power-lane at that stage, or LANE_MW=)
+#   make power-lane STAGE=final POWER_FROM=/var/cache/navigatrix/rel2-build POWER_TAG=_rel10
+#   make power-lane BENCH_FILES=tb/power.f BENCH_TOP=prf_power_tb PLUSARGS=+test=idle POWER_TAG=_idle
+STAGE ?= cts
+POWER_FROM ?= build
+POWER_TAG ?=
+REVISION ?= top
+BENCH_FILES ?= tb/bench.f
+BENCH_TOP ?= prf_tb
+BENCH_DUT ?= dut
+PLUSARGS ?= +test=workload
+BENCH_ROOT ?= .
+PARASITICS ?= global_route
+LANE_MW ?=
+POWER_THREADS ?= 4
+power_stage = python3 scripts/power_stage.py --level $(1) --stage $(STAGE) --from $(POWER_FROM) --tag "$(POWER_TAG)" \
+  --bench-files $(BENCH_FILES) --bench-top $(BENCH_TOP) --dut $(BENCH_DUT) --plusargs "$(PLUSARGS)" --bench-root $(BENCH_ROOT) \
+  --parasitics $(PARASITICS) --threads $(POWER_THREADS) $(if $(LANE_MW),--lane-mw $(LANE_MW)) --revision $(REVISION)
+
+.PHONY: power-lane power-top
+
+power-lane power-top: power-%: views
+	$(call power_stage,$*)

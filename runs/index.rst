@@ -292,3 +292,15 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - 37,124
      - 4,773.3 cells, 92,334.1 core
      - :doc:`top-clock-gating`
+   * - power-calibration
+     - lane, top, ECO 1
+     - 603e4c3's layouts, read by make power-lane and power-top
+     - the flow's own power report (``make power-lane``, ``power-top``): final lane 27.676 mW (+0.335 over sign-off), base top 134.509 (+1.584), ECO 1 134.593 (+1.585), all from the flow's larger extracted capacitance; cts with its own global route lane 27.293, top 132.442 (0.048 and 0.484 under sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`power`

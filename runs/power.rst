@@ -171,3 +171,112 @@ it switching), 32% registers and 12% clock tree; the registers' power is mostly 
 them. At the top, the four lanes are 109.4 mW of 133.0; the top's own
 17.6 mW is led by the 4,613 port buffers (4.1 mW) and the allocator
 (2.6 mW). ECO 1 and ECO 2 add 0.08 and 0.09 mW to the base.
+
+The flow's own report at a layout stage
+---------------------------------------
+
+``make power-lane STAGE=cts`` and ``make power-top STAGE=cts``
+(``scripts/power_stage.py``) judge an idea at the clock tree or global
+route, before detailed routing. Output in ``build/power/LEVEL_STAGE[TAG]``
+(``report.txt``, ``report.json``, ``instances.tsv`` and each step's log).
+
+1. **Activity** (``scripts/power_activity.py``): the stage's netlist runs
+   under the bench in Verilator, gate level with the kit's cell models
+   (``scripts/cell_models.py``), and the whole run is dumped as SAIF
+   (``--trace-saif --trace-underscore``). The lane runs in the top's bench
+   with the top as RTL and the lane netlist in place of the lane RTL; only
+   ``dut.u_lane0`` is traced. The top's netlist runs with its lanes as RTL,
+   their ports traced. As in sign-off's activity run, state that nothing
+   sets starts at 0 (each flop of the netlist at the state that a 0 on its
+   data input loads); random contents or flops at QN 0 toggle the read
+   checks on rows that no test wrote. A netlist that did not change is not
+   verilated again.
+2. **Power** (``scripts/power_instances.tcl`` in ``openroad``): the stage's
+   DEF with the kit's TT Liberty and the macro views of ``build/views``,
+   the ports' loads and drives of the functional SDC, parasitics from a
+   global route of its own (``PARASITICS=placement`` for the placement
+   estimate; the stage's SPEF at final), then the SAIF. Like sign-off's
+   power step it reads the macros' and lanes' clock-to-output arcs as
+   combinational and drops the clocks before the activity, or the activity
+   of a macro or lane output never reaches the logic it drives, which then
+   counts no power. Every signal pin must have its activity from the run,
+   or the step stops. It writes the table in sign-off's format.
+3. **Report**: ``power_report.py`` on the table, plus 1.5 mW per
+   ``fakeregfile_64x64``, 3 mW per ``fakeram7_64x256`` and, at the top, the
+   lane's total (``power-lane`` at the same stage and tag, or ``LANE_MW=``)
+   for each of the four lanes.
+
+Parameters: ``STAGE`` (cts), ``POWER_FROM`` (the build folder, ``build``),
+``REVISION`` (the top's folder: top, eco1, eco2), ``BENCH_FILES``
+(``tb/bench.f``), ``BENCH_TOP`` (``prf_tb``), ``BENCH_DUT`` (``dut``),
+``PLUSARGS`` (``+test=workload``), ``BENCH_ROOT`` (where the file list's
+paths start; an ECO revision's ``src``), ``PARASITICS``, ``LANE_MW``,
+``POWER_TAG``, ``POWER_THREADS`` (4). Another bench::
+
+  make power-lane STAGE=cts BENCH_FILES=tb/power.f BENCH_TOP=prf_power_tb PLUSARGS=+test=idle POWER_TAG=_idle
+
+A bench that prints a verdict line must print BENCH PASS; one that prints
+none must end with status 0 and no error.
+
+Calibration on release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run on the release 1.0 run's layouts, 2026-12-25, at this record's
+commit::
+
+  make power-lane STAGE=final POWER_FROM=/var/cache/navigatrix/rel2-build POWER_TAG=_rel10
+  make power-top  STAGE=final POWER_FROM=/var/cache/navigatrix/rel2-build POWER_TAG=_rel10
+  make power-top  STAGE=final POWER_FROM=/var/cache/navigatrix/rel2-build POWER_TAG=_rel10 \
+    REVISION=eco1 BENCH_ROOT=/var/cache/navigatrix/rel2-build/eco1/src
+  make power-lane STAGE=cts   POWER_FROM=/var/cache/navigatrix/rel2-build POWER_TAG=_rel10
+  make power-top  STAGE=cts   POWER_FROM=/var/cache/navigatrix/rel2-build POWER_TAG=_rel10
+  # and the cts pair again with PARASITICS=placement
+
+Figures in mW; at final the flow's own ``final_TT.spef``:
+
+=====  ===============  ========  ==========  ==========  ===============  ========  ====================
+Level  Class            Sign-off  Own, final  Difference  of it switching  Own, cts  Own, cts (placement)
+=====  ===============  ========  ==========  ==========  ===============  ========  ====================
+lane   combinational       8.396       8.626  +0.230      +0.226              8.135                 7.794
+lane   registers           4.834       4.885  +0.052      +0.050              4.890                 4.833
+lane   clock tree          1.833       1.876  +0.042      +0.042              1.949                 1.860
+lane   macros              0.279       0.289  +0.010      +0.010              0.320                 0.306
+lane   table              15.342      15.676  +0.335                         15.293                14.792
+lane   **level total**    27.342      27.676  +0.335                         27.293                26.792
+top    combinational      11.133      11.312  +0.179      +0.181             10.633                10.268
+top    registers           4.494       4.510  +0.016      +0.015              4.524                 4.504
+top    clock tree          1.933       1.982  +0.050      +0.051              2.112                 1.986
+top    macros              0.000       0.000  +0.000      +0.000              0.000                 0.000
+top    table              17.559      17.805  +0.245                         17.269                16.758
+top    **level total**   132.925     134.509  +1.584                        132.442               129.928
+=====  ===============  ========  ==========  ==========  ===============  ========  ====================
+
+- **Final against sign-off**: the lane reads **+0.335 mW (+1.2%)** over
+  sign-off's 27.342, the base top **+1.584 mW (+1.2%)** over 132.925 (its own
+  cells +0.245, the four lanes 4 x 0.335) and ECO 1 **+1.585 mW (+1.2%)**,
+  134.593 over 133.008 (own cells 17.889 against 17.642). The difference is
+  switching power alone: the flow's final extraction holds 61.50 pF of the
+  lane's nets against 56.88 pF in sign-off's own extraction. On sign-off's
+  SPEF (``parasitics/TT.spef``) the same activity gives 15.355 mW for the
+  lane's cells (sign-off 15.342) and 17.571 for the top's (sign-off 17.559):
+  the activity and the power engine agree with sign-off to 0.1%, and the
+  pins' toggle counts match sign-off's to within one transition (the SAIF
+  counts the first change from the start state).
+- **Clock tree stage against final** (same flow): with the global route
+  estimate, cts reads 0.383 mW under final on the lane and 2.067 mW under it
+  on the top, and **0.048 mW under sign-off on the lane and 0.484 mW under it
+  on the top**. With the placement estimate cts reads 0.884 mW (lane) and
+  4.581 mW (top) under final, 0.550 and 2.997 under sign-off. Route repair
+  adds 781 combinational cells to the lane and 620 to the top between cts
+  and final. So, read at cts with the default estimate, the goals are about
+  **lane at most 26.05 mW** and **top at most 126.5 mW** on this report
+  (goal plus the cts-to-sign-off offset of release 1.0; an idea that moves
+  route repair or the wires moves that offset too).
+
+Run time of one stage report (4 threads): the lane at cts **8 min 32 s**
+with a new netlist (activity 302 s, nearly all of it verilating and
+compiling; power 204 s; report 6 s) and **3 min 42 s** when only the layout
+or the plusargs changed (activity 12 s). The top at cts **6 min 39 s** with
+a new netlist (activity 156 s, power 236 s of which 140 s global route,
+report 7 s) and **4 min 12 s** otherwise. At final, on the SPEF: lane 9 min
+(activity 314, power 216, report 11 s), top 5 min 12 s (165, 118, 29 s).

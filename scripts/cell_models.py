@@ -129,14 +129,21 @@ def to_verilog(expression):
     return result
 
 
-def module_text(name, cell):
+def module_text(name, cell, zero_start=False):
+    """One cell's model. With zero_start each flop starts holding the state
+    that a 0 on every data input would load, so that a register that is
+    never loaded reads 0 (QN 1), as a zero-initialised RTL register does."""
     ports = [pin for pin, _ in cell["pins"]]
     lines = [f"module {name} ({', '.join(ports)});"]
     for pin, direction in cell["pins"]:
         lines.append(f"  {direction} {pin};")
     for state, complement, clocked, following_state in cell["flops"]:
         clock = to_verilog(clocked)
-        lines.append(f"  reg {state};")
+        if zero_start:
+            start = re.sub(r"\b(?!1'b)[A-Za-z_]\w*\b", "1'b0", to_verilog(following_state))
+            lines.append(f"  reg {state} = {start};")
+        else:
+            lines.append(f"  reg {state};")
         lines.append(f"  wire {complement} = ~{state};")
         edge = f"negedge {clock[1:]}" if clock.startswith("~") else f"posedge {clock}"
         lines.append(f"  always @({edge}) {state} <= {to_verilog(following_state)};")
@@ -146,7 +153,7 @@ def module_text(name, cell):
     return "\n".join(lines)
 
 
-def write_models(path):
+def write_models(path, zero_start=False):
     cells = {}
     for library in liberty_files():
         cells.update(read_cells(library))
@@ -160,7 +167,7 @@ def write_models(path):
                 continue
             if not cell["functions"] and not PHYSICAL_CELLS.match(name):
                 continue
-            handle.write(module_text(name, cell) + "\n\n")
+            handle.write(module_text(name, cell, zero_start) + "\n\n")
             written += 1
     return written
 

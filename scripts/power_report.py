@@ -376,7 +376,8 @@ def read_table(path):
                 values = [float(field) for field in fields[2:]]
             except ValueError:
                 fail(f"{path}:{number}: cannot parse, a power that is no number in {line.strip()[:80]!r}")
-            if not name or not cell or any(value != value or value < 0 or value == float("inf") for value in values):
+            # Internal power may be slightly negative (Liberty tables can be)
+            if not name or not cell or any(value != value or abs(value) == float("inf") for value in values):
                 fail(f"{path}:{number}: cannot parse {line.strip()[:80]!r}")
             if abs(values[0] + values[1] + values[2] - values[3]) > 1e-9 + 1e-6 * abs(values[3]):
                 fail(f"{path}:{number}: total {values[3]} is not internal + switching + leakage")
