@@ -34,6 +34,20 @@ module prf_read_arb
     port_tag <= iss_rd_tag;
   end
 
+  // Bank match of each pair of ports, kept as a net of its own so that a
+  // late change to the order of the ports can read it (late change 1 in the
+  // specification)
+  (* keep *) logic [NUM_READ-1:0][NUM_READ-1:0] same_bank;
+
+  always_comb begin
+    same_bank = '0;
+    for (int p = 0; p < NUM_READ; p++) begin
+      for (int i = 0; i < p; i++) begin
+        same_bank[p][i] = port_tag[i][1:0] == port_tag[p][1:0];
+      end
+    end
+  end
+
   // Valid lower ports of the same bank
   logic [NUM_READ-1:0][2:0] ahead;
 
@@ -41,7 +55,7 @@ module prf_read_arb
     for (int p = 0; p < NUM_READ; p++) begin
       ahead[p] = 3'd0;
       for (int i = 0; i < p; i++) begin
-        if (port_valid[i] && port_tag[i][1:0] == port_tag[p][1:0]) begin
+        if (port_valid[i] && same_bank[p][i]) begin
           ahead[p] = ahead[p] + 3'd1;
         end
       end

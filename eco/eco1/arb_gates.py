@@ -6,7 +6,8 @@ under the new order in place of the valid ports, so that the base picks the
 winners' bank ports and rows as before. The patch computes the contending
 ports from the tags' bank bits, the valid bits and the loss bits, and the
 replay and the loss bits' next state. It reads base nets that already hold
-the comparison of two ports' bank bits wherever the base has one.
+the match of two ports' banks, which the base keeps for every pair, or else
+the comparison of one bank bit wherever the base has one.
 
 Writes a gate netlist and a cut file for flow/eco_gates.py.
 """
@@ -159,6 +160,45 @@ def xnor_nets(base, tag_nets):
     return found
 
 
+def match_nets(base, tag_nets):
+    """Base nets equal to the bank match of two ports, both bits at once:
+    {(i, p): reference}. The base keeps one for every pair of ports."""
+    loads = {}
+    for name, (master, pins) in base.cells.items():
+        for pin, net in pins.items():
+            if base.driver.get(net) != (name, pin):
+                loads.setdefault(net, []).append(name)
+    owner = {base.driver[net][0]: key for key, net in tag_nets.items()}
+    found = {}
+    frontier = set(tag_nets.values())
+    for _ in range(6):
+        following = set()
+        for net in frontier:
+            for name in loads.get(net, ()):
+                if not base.is_gate(name):
+                    continue
+                pin, output = output_net(base, name)
+                following.add(output)
+                leaves = support(base, output)
+                if leaves is None or len(leaves) != 4 or not leaves <= owner.keys():
+                    continue
+                keys = sorted(owner[leaf] for leaf in leaves)
+                ports = sorted({key[0] for key in keys})
+                if len(ports) != 2 or [key[1] for key in keys] != [0, 1, 0, 1]:
+                    continue
+                i, p = ports
+                table, expected = [], []
+                for bits in range(16):
+                    values = {tag_nets[(i, 0)]: bits & 1, tag_nets[(i, 1)]: bits >> 1 & 1,
+                              tag_nets[(p, 0)]: bits >> 2 & 1, tag_nets[(p, 1)]: bits >> 3 & 1}
+                    table.append(evaluate(base, output, values))
+                    expected.append(int(bits & 3 == bits >> 2))
+                if table == expected and (i, p) not in found:
+                    found[(i, p)] = f"pin:{name}:{pin}"
+        frontier = following
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--base", required=True, help="netlist of the routed base database")
@@ -227,6 +267,9 @@ def main():
     same_bit = xnor_nets(base, tag_nets)
     for (i, p, bit), reference in sorted(same_bit.items()):
         patch.input(f"same_{i}_{p}_{bit}", reference.replace("[", "\\[").replace("]", "\\]"))
+    same_bank = match_nets(base, tag_nets)
+    for (i, p), reference in sorted(same_bank.items()):
+        patch.input(f"match_{i}_{p}", reference.replace("[", "\\[").replace("]", "\\]"))
 
     # Loss bits, held true so that they match the ECO's registers, and read inverted
     lost_once_d, lost_twice_d = [None] * PORTS, [None] * PORTS
@@ -251,13 +294,16 @@ def main():
     terms = {p: [] for p in range(PORTS)}
     for p in range(1, PORTS):
         for i in range(p):
-            same = []
-            for bit in range(2):
-                if (i, p, bit) in same_bit:
-                    same.append(f"same_{i}_{p}_{bit}")
-                else:
-                    same.append(patch.gate("XNOR2x1", A=bank_n[(i, bit)], B=bank_n[(p, bit)]))
-            pair = patch.gate("AND4x2", A=same[0], B=same[1], C=valid[i], D=valid[p])
+            if (i, p) in same_bank:
+                pair = patch.gate("AND3x2", A=f"match_{i}_{p}", B=valid[i], C=valid[p])
+            else:
+                same = []
+                for bit in range(2):
+                    if (i, p, bit) in same_bit:
+                        same.append(f"same_{i}_{p}_{bit}")
+                    else:
+                        same.append(patch.gate("XNOR2x1", A=bank_n[(i, bit)], B=bank_n[(p, bit)]))
+                pair = patch.gate("AND4x2", A=same[0], B=same[1], C=valid[i], D=valid[p])
             # i goes first unless p has more losses, or both two and reversed
             i_first = patch.gate("OA22x2", A1=lost_twice_n[p], A2=twice_forward[i], B1=lost_once_n[p], B2=lost_once[i])
             p_first = patch.gate("INVx1", A=i_first)
@@ -307,7 +353,8 @@ def main():
     patch.write_cut(arguments.cut, arguments.base)
     gates = sum(1 for master, _, _ in patch.cells if not master.startswith("DFF"))
     flops = len(patch.cells) - gates
-    print(f"arb_gates: {gates} gates and {flops} flops; {len(same_bit)} bank bit comparisons read from the base")
+    print(f"arb_gates: {gates} gates and {flops} flops; {len(same_bank)} bank matches and "
+          f"{len(same_bit)} bank bit comparisons read from the base")
 
 
 if __name__ == "__main__":

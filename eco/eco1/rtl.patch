@@ -18,8 +18,8 @@
  module prf_read_arb
    import prf_pkg::*;
  (
-@@ -34,14 +37,59 @@
-     port_tag <= iss_rd_tag;
+@@ -48,14 +51,59 @@
+     end
    end
  
 -  // Valid lower ports of the same bank
@@ -55,7 +55,7 @@
 +    for (int p = 0; p < NUM_READ; p++) begin
 +      served_ahead = 3'd0;
 +      for (int i = 0; i < NUM_READ; i++) begin
-+        if (port_valid[i] && port_tag[i][1:0] == port_tag[p][1:0] && served_before[p][i]) begin
++        if (port_valid[i] && same_bank[p > i ? p : i][p > i ? i : p] && served_before[p][i]) begin
 +          served_ahead = served_ahead + 3'd1;
 +        end
 +      end
@@ -75,12 +75,12 @@
      for (int p = 0; p < NUM_READ; p++) begin
        ahead[p] = 3'd0;
        for (int i = 0; i < p; i++) begin
--        if (port_valid[i] && port_tag[i][1:0] == port_tag[p][1:0]) begin
-+        if (contending[i] && port_tag[i][1:0] == port_tag[p][1:0]) begin
+-        if (port_valid[i] && same_bank[p][i]) begin
++        if (contending[i] && same_bank[p][i]) begin
            ahead[p] = ahead[p] + 3'd1;
          end
        end
-@@ -54,7 +102,7 @@
+@@ -68,7 +116,7 @@
  
    always_comb begin
      for (int p = 0; p < NUM_READ; p++) begin
@@ -89,7 +89,7 @@
        bank_port[p] = {port_tag[p][1:0], ahead[p][0]};
      end
    end
-@@ -76,6 +124,19 @@
+@@ -90,6 +138,19 @@
      end
    end
  
