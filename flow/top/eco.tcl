@@ -164,7 +164,11 @@ proc lock_base {places} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
-    if {[lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} continue
+    # A base cell swapped to another threshold voltage keeps its footprint,
+    # and stays locked like an unchanged one; only a cell that grew may move
+    set base_master [[ord::get_db] findMaster [lindex [dict get $places $name] 0]]
+    set master [$inst getMaster]
+    if {[$base_master getWidth] != [$master getWidth] || [$base_master getHeight] != [$master getHeight]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -185,7 +189,11 @@ proc place_new_cells {places {spread {}}} {
     # cells, so they are found again by name afterwards
     set names [lmap inst $spread {$inst getName}]
     if {$spread_mode eq "timing"} {
-      global_placement -incremental -timing_driven -density $place_density
+      # Its own repair passes keep no buffers: on the release 1.1 base they
+      # left some 300 buffers on base nets beside the patch, over the cell
+      # budget, and the repair on the extracted routes below adds what the
+      # patch really needs
+      global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
     } else {
       global_placement -incremental -density $place_density
     }
