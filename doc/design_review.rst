@@ -207,7 +207,14 @@ Power gates of release 1.1
 The clock gates added for release 1.1 change which enables clock which
 registers, so each change was read again by a reviewer who had no part in
 it, with the statement of work, the plan, the specification and the RTL.
-PR-01 to PR-05 come from the reading of the lane's gates (commit b9c07a2).
+PR-01 to PR-05 come from the reading of the lane's gates (commit b9c07a2),
+PR-06 to PR-09 from that of the top's gates (the register gates merged at
+284fecf). Neither reading found a functional fault. For the top, release
+1.0's top ran beside the gated one on the same random legal traffic (361
+seeds of 30,000 cycles, resets of each domain alone, AXI writes, flushes),
+with every output and every gated group compared in every cycle and no
+mismatch; the comparison flagged a mismatch within 35 cycles when the
+release term was taken out of the allocation vectors' enable.
 That reading found no functional fault: a monitor beside the bench compared
 every gated register with an ungated copy whenever something read it, over
 the twelve bench runs in Verilator and two in the simulator, with no
@@ -266,3 +273,38 @@ bench.
      - none
      - Sentence added.
      - ``doc/interface.rst``
+   * - PR-06
+     - The specification said a new writeback loads the lowest free entry.
+       The write control loads the entry after the last one loaded, in ring
+       order: after entries 0 and 1 have drained, the next load takes entry 2
+       while all six are free.
+     - none
+     - The specification now describes the ring from head to tail. The
+       behaviour is release 1.0's.
+     - ``doc/spec.rst``, write pipeline; the reviewer's directed bench (not
+       kept in the repository)
+   * - PR-07
+     - The specification said the top's gates add nothing to the allocation
+       loop. They add no logic, but the deeper clock tree cost the loop 25 ps
+       (+26.2 ps in the flow on the first routed gated top, +51.4 ps at
+       release 1.0).
+     - margin
+     - Wording corrected, with the measured figure.
+     - ``runs/top-clock-gating.rst``
+   * - PR-08
+     - ECO 2 enters the loop, and on release 1.0 it took the loop's worst
+       path from +55.0 ps to -8.3 ps before repair. On the gated base the
+       same patch was projected near -25 ps before repair and about +3 ps
+       after.
+     - sign-off
+     - ECO 2 was laid out on the gated base: +11.6 ps on the loop in the
+       flow after repair, and sign-off's slack check on that layout read
+       +9.0 ps setup at SS over the whole revision (``runs/power.rst``).
+     - ECO 2's layout and ``signoff run --only slack``; the whole run with
+       ``--record`` still to come
+   * - PR-09
+     - The gate table left reset and a write of ``INTERVAL`` out of the
+       stall counts' enable, and reset out of the move rooms'.
+     - none
+     - Table rows completed from the RTL.
+     - ``doc/spec.rst``, clocking

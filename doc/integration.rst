@@ -19,6 +19,14 @@ candidate, commit 9daa0b5, except the four GDS files, which differ only in
 the date stamps of their library and structure records, and the logs of
 the view sessions, which differ in their time and memory lines.
 
+Release 1.1 keeps every port, the outline and the pin list of release 1.0.
+It takes power out of the cells: clock gates on registers of the top and the
+lanes that loaded in every cycle, and a lane clock tree of smaller buffers.
+Inside the block the lane gains one input from the top (``ctl_wb_valid``)
+and the top's read arbitration keeps a net for each pair's bank match, which
+ECO 1 reads. The figures in these notes are release 1.0's until release
+1.1's sign-off runs are made; the candidate's own figures are in the README.
+
 Revisions
 ---------
 

@@ -193,9 +193,11 @@ centre and the data over each lane.
 
 For each bank the schedule commits the oldest buffer entry, or when the plan
 holds none for the bank, the lowest-numbered new writeback to it. Every other
-new writeback to the bank loads the lowest free entry, in bus order. The entry
-that drains in a schedule is not free for loading in the same schedule, so a
-lane entry is never loaded at the edge that drains it.
+new writeback to the bank loads the entry after the last one loaded, in ring
+order, and in bus order within the cycle. The buffer is a ring from its
+oldest entry (the head, which drains) to the next to load (the tail), so the
+entry that drains in a schedule is never the one loaded in it, and a lane
+entry is never loaded at the edge that drains it.
 
 Visibility rule
 ~~~~~~~~~~~~~~~
@@ -467,7 +469,10 @@ The top also gates groups that are loaded in every cycle in the RTL's terms
 but change only in some, to save clock power on the sustained workload. Each
 enable covers every cycle in which its group can change and comes from
 registers. None is taken from the allocation loop's grants, so the gates add
-nothing to the loop.
+no logic to the loop. They do deepen the clock tree, and the loop's launch
+and capture registers then sit on branches further apart: on the first
+routed top with the gates the loop had +26.2 ps of slack in the flow, where
+release 1.0 had +51.4 ps (``runs/top-clock-gating.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -492,10 +497,11 @@ nothing to the loop.
    * - interval and stall counts
      - 1 x 16, 2 x 16
      - reset, a write of ``INTERVAL``, and ``INTERVAL`` not 0; a stall count
-       only at the interval's end or when its thread stalls
+       only at reset, a write of ``INTERVAL``, the interval's end or when its
+       thread stalls
    * - move rooms, step and new caps
      - 28 (with ``STALL0`` and ``STALL1``), 1 x 18
-     - the interval's end; ``move_armed``
+     - reset or the interval's end; ``move_armed``
    * - checkpoint ids and live count
      - 2 x 19
      - reset, a create or free of the thread in its port register, or the
@@ -759,6 +765,15 @@ block's pins. That keeps the base's bank-port selection and row multiplexers
 as they are: the ECO only decides which ports still contend for their bank,
 and feeds those to the base arbitration in place of the valid bits. The
 change adds 17 flops, the count update and the new order.
+
+The new order compares the banks of every pair of ports, as the base's count
+of valid lower ports does. The base therefore keeps each pair's bank match
+as a net of its own (``same_bank`` in ``prf_read_arb``, with the ``keep``
+attribute), so that the patch reads the match from the routed base where it
+stands instead of building it again. Without it, synthesis of the release
+1.1 base folded every comparison into gates with the valid bits, which the
+patch cannot read because it rewires the valid bits' loads, and the patch
+grew past the cell budget.
 
 ECO 2: cap floor
 ~~~~~~~~~~~~~~~~
