@@ -86,7 +86,12 @@ set clock_cluster_size 24
 
 # Repair after the tree and on the routed wires, with both corners loaded
 set setup_margin 10
-set hold_margin 12
+# The top's own timing counts input budgets from its registers' mean clock
+# arrival, but the lanes' registers, which the block's mean includes, are
+# clocked about 40 ps earlier at FF behind the top's clock gates. Flat
+# timing then read -2.2 ps of hold on inputs padded to 12 ps here, so the
+# margin covers that difference
+set hold_margin 20
 set hold_missed_only 1
 # Sign-off has read the top's paths into the lanes about 20 ps below the
 # flow's extraction, so the routed repair aims further
