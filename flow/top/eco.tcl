@@ -769,27 +769,50 @@ foreach net $held {
 # The base meets hold with little to spare at FF, and a margin above that
 # would pad thousands of base paths, so hold is repaired to its own limit
 # of 0 here (a hair below, which leaves the ends that already meet it)
-if {$repair_mode eq "lean"} {
-  # Base cells change only their threshold voltage, which keeps their
-  # footprint and place; the ECO's own cells are then sized and buffered
-  repair_timing -setup -setup_margin $routed_setup_margin -sequence vt_swap
-  set base_insts [lmap inst [$block getInsts] {
-    if {![dict exists $base_places [$inst getName]] || [$inst isDoNotTouch]} continue
-    set inst
-  }]
-  foreach inst $base_insts {
-    $inst setDoNotTouch 1
+proc repair_setup {} {
+  global repair_mode routed_setup_margin base_places
+  set block [ord::get_db_block]
+  if {$repair_mode eq "lean"} {
+    # Base cells change only their threshold voltage, which keeps their
+    # footprint and place; the ECO's own cells are then sized and buffered
+    repair_timing -setup -setup_margin $routed_setup_margin -sequence vt_swap
+    set base_insts [lmap inst [$block getInsts] {
+      if {![dict exists $base_places [$inst getName]] || [$inst isDoNotTouch]} continue
+      set inst
+    }]
+    foreach inst $base_insts {
+      $inst setDoNotTouch 1
+    }
+    repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    foreach inst $base_insts {
+      $inst setDoNotTouch 0
+    }
+  } else {
+    repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
-  repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  foreach inst $base_insts {
-    $inst setDoNotTouch 0
-  }
-} else {
-  repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
+repair_setup
 repair_timing -hold -hold_margin -0.01
 place_new_cells $base_places
 route_changes $places $pins
+
+# The repair saw the first routes of the patch, and the cells that it sized
+# are routed anew, so setup is read again on the new routes and repaired
+# there while it misses, twice at most (ECO 2 on the release 1.1 base read
+# -1.9 ps after one round)
+for {set round 1} {$round <= 2} {incr round} {
+  extract [file join $route_dir repair_$round.spef]
+  set worst [picoseconds [sta::worst_slack_scene [sta::find_scene SS] max]]
+  if {$worst >= 0} break
+  puts "repair: setup $worst ps on the new routes, round $round"
+  set places [cell_places]
+  set pins [net_pins]
+  global_route -start_incremental
+  repair_setup
+  repair_timing -hold -hold_margin -0.01
+  place_new_cells $base_places
+  route_changes $places $pins
+}
 check_antennas -report_file [file join $route_dir antenna.rpt]
 
 # What the ECO changed against the base
