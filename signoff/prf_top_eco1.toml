@@ -62,8 +62,7 @@ reason = "accesses are whole 32-bit words, so address bits 1:0 are not decoded, 
 start = "build/top/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 except = [
-  "_27155_", "_28609_", "_28610_", "_28611_", "_28612_", "_28613_", "_28614_", "_28615_", "_28616_",
-  "remap15737"
+  "_29102_", "_29103_", "_29104_", "_29105_", "_29106_", "_29107_", "_29108_", "_29109_"
 ]
 reason = "the ECO removes the base gates that its cut leaves without a load: the old replay gates, whose registers now read the patch, and the gates that fed only them"
 
