@@ -62,12 +62,11 @@ reason = "accesses are whole 32-bit words, so address bits 1:0 are not decoded, 
 start = "build/top/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 except = [
-  "_39244_", "rebuffer14721", "rebuffer15124", "rebuffer15127", "rebuffer5831", "rebuffer5833",
-  "rebuffer5836", "rebuffer5837", "rebuffer5838", "rebuffer5840", "rebuffer5842", "rebuffer5846",
-  "rebuffer5847", "rebuffer5849", "rebuffer5851", "rebuffer5852", "rebuffer5856", "rebuffer5859",
-  "rebuffer5860", "rebuffer5863", "rebuffer5864", "rebuffer5866", "rebuffer5869"
+  "_32869_", "rebuffer13616", "rebuffer13617", "rebuffer13618",
+  "rebuffer13621", "rebuffer16020", "rebuffer5748", "rebuffer5750", "rebuffer5751",
+  "rebuffer5754", "rebuffer5757", "rebuffer5761"
 ]
-reason = "the ECO's gates take over the allocation loop's loads of the cap room registers, so it removes the base buffers that then drive nothing (22), and the placer moves a base gate that timing repair resized (1)"
+reason = "the ECO's gates take over the allocation loop's loads of the cap room registers, so it removes the base buffers that then drive nothing (11), and the placer moves a base gate that timing repair resized (1)"
 
 # The ECO's own budget: at most 300 cells added or moved against the base
 [[goal]]
