@@ -304,3 +304,51 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - n/a
      - n/a
      - :doc:`power`
+   * - power-lane-gates
+     - lane
+     - b9c07a2
+     - final, sign-off power check: 25.484 mW (27.342 at release 1.0)
+     - +40.4 (flow)
+     - 0
+     - +16.9 (FF, flow)
+     - n/a
+     - 0 router
+     - 28,279
+     - 4,138.2 cells, 13,087.0 core
+     - :doc:`power`
+   * - power-lane-L11
+     - lane
+     - c474422 (records 34820a3)
+     - sign-off, whole run with ``--record``: SIGNOFF PASS prf_lane, 28 passed; 25.215 mW
+     - +74.8 (sign-off)
+     - 0
+     - +9.9 (FF, sign-off)
+     - n/a
+     - 0 judged
+     - 28,568
+     - 4,123.4 cells, 13,087.0 core
+     - :doc:`power`
+   * - power-top-tree
+     - top
+     - 284fecf
+     - final, lane tree settings at the top: reset bound -10.4 ps; sign-off power 122.34 mW; settings taken back
+     - -10.4 (flow)
+     - -10.4
+     - +12.1 (FF, flow)
+     - n/a
+     - 0 router
+     - 36,757
+     - 4,754.7 cells, 92,334.1 core
+     - :doc:`power`
+   * - power-top-T11
+     - top, ECO 1, ECO 2
+     - 1da40ff
+     - final; sign-off's slack, electrical, power and ir (base) checks: 123.13, 123.20 and 123.14 mW; ECO cells 273 and 85; flat timing of the base passes
+     - +10.0, +9.5, +9.6 (sign-off)
+     - 0
+     - +13.2, +12.8, +12.8 (FF, sign-off)
+     - n/a
+     - 0 router
+     - 40,196 (base)
+     - 4,964.1 cells, 92,334.1 core
+     - :doc:`power`

@@ -280,3 +280,169 @@ or the plusargs changed (activity 12 s). The top at cts **6 min 39 s** with
 a new netlist (activity 156 s, power 236 s of which 140 s global route,
 report 7 s) and **4 min 12 s** otherwise. At final, on the SPEF: lane 9 min
 (activity 314, power 216, report 11 s), top 5 min 12 s (165, 118, 29 s).
+
+Release 1.1
+-----------
+
+Each change below was judged on sign-off's power check (``signoff run
+--only power``) of the flow's routed layout, or, for the clock tree
+settings, on the clock power of the tree stage. Figures in mW on the
+workload at TT.
+
+Lane: writeback and parity gates (b9c07a2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The baseline put 2.62 mW in ``u_wb_pipe``'s 1,164 flops, all clocked every
+cycle, and 0.53 mW in the banks' 512 parity flops, enabled by a feedback
+mux. The workload leaves a third of the writeback bus cycles idle, and the
+core drives random words on an idle bus, which the second data register
+carried into the banks' write muxes, the 24 write buffer entries and the
+crossbar. The second data register and the bypass slot of each bus now load
+behind a clock gate opened by the bus's valid (new lane input
+``ctl_wb_valid``, from the top's port valid register), and the parity flops
+sit behind one gate for each group of eight rows, opened by a commit to the
+group. The port register still takes every edge: gating it would need the
+valid from the pins, 610 ps into the cycle, at 24 gates across four lanes.
+
+========================  ==========  ==========
+Lane, sign-off power      Release 1.0  b9c07a2
+========================  ==========  ==========
+sequential                     4.834       3.823
+combinational                  8.396       7.488
+clock                          1.833       1.861
+macros (pins and 12.0)        12.279      12.311
+total                         27.342      25.484
+========================  ==========  ==========
+
+Clock tree settings (c474422)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The baseline's lane tree had 342 buffers, 118 of them BUFx12f, for 3,860
+sinks. On the placed lane of b9c07a2 the tree step alone was run with seven
+settings, each followed by a power report at TT with the clock's own
+activity on placement parasitics (scratch sessions, not kept in the
+repository):
+
+=======  ===================  =======  =====  =================  ============
+Setting  Leaf buffers         Cluster  Slew   Latency (ps)       Clock power
+=======  ===================  =======  =====  =================  ============
+v0       BUFx4, x8, x12f      24       50     191 to 207         1.27
+v1       BUFx4, x8, x12f      32       60     208 to 223         1.22
+v2       BUFx4, x8, x12f      40       60     200 to 213         1.16
+v3       BUFx4, x8            24       60     206 to 221         1.08
+v4       BUFx4, x8, x12f      32       50     204 to 223         1.31
+v5       BUFx4, x8            24       50     234 to 250         1.15
+v6       BUFx4, x8            32       60     200 to 212         1.08
+v7       BUFx4, x8            24       70     206 to 223         1.11
+=======  ===================  =======  =====  =================  ============
+
+v0 is release 1.0's setting. The gain comes from leaving out the BUFx12f
+leaves: in release 1.0's lane each drew about 2.5 uW of internal power,
+against about 1 uW for a BUFx8 leaf. The slew stays under sign-off's clock
+limit of 60 ps at TT (52 ps at SS at a register after the tree; sign-off
+read 36.3 ps at TT on the routed lane). v6 has the least latency of the two cheapest and was taken for
+both levels. The routed lane of c474422 read 25.215 mW in sign-off's power
+check (clock 1.635 mW), and its whole run with ``--record`` gave the same
+figure (``runs/signoff.csv``, commit 34820a3).
+
+On the top the same setting saved 0.24 mW of clock power on release 1.0's
+placed top (1.82 to 1.58 mW), but on the placed top with the top's own
+gates (below) it put the registers about 55 ps later than release 1.0's
+setting did at the same placement (latency 227 to 482 ps against 179 to
+411 ps). The reset's bound from its pin to the synchronizer counts its
+arrival from the registers' mean clock arrival, and failed: -39.7 ps at the
+tree, -10.4 ps at the final stage, where that layout's sign-off power check
+read 122.34 mW. The top went back to release 1.0's setting (b063a47).
+
+Top: register gates (top-clock-gating)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seven groups of the top's registers now load behind clock gates whose
+enables come from registers and never from the allocation loop's grants
+(``runs/top-clock-gating.rst``). Alone, on release 1.0's lane, they took
+the top's own cells from 17.56 to 15.87 mW.
+
+ECO revisions on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rebuilt with their own scripts, both ECOs went over the budget of 300 cells
+added or moved. ECO 1 (344 added, 19 moved): the base's synthesis had folded
+every bank comparison of the read arbitration into gates with the valid
+bits, so the patch found none to read and grew from 267 to 296 gates. The
+base now keeps each pair's bank match as a net (``same_bank``), and the patch
+reads it (1795f8b): 256 gates and 17 flops, 273 cells added, none moved.
+ECO 2 (449 added, 19 moved): the timing-driven placement of its 29 gates kept
+some 300 buffers of its own repair on base nets, and legalizing moved base
+cells whose only change was another threshold voltage. The placement now
+keeps none of its repair and such cells stay locked (76de727): 85 added,
+none moved.
+
+Results
+~~~~~~~
+
+Sign-off's power check on the layouts of commit 1da40ff (the lane's from its
+whole run with ``--record``, layout of c474422, which no later commit
+changes), against release 1.0's run. The top's figures include the four
+lanes at the lane's own figure.
+
+===========  ===========  ===========  ==========  ===================
+Level        Release 1.0  Release 1.1  Goal        Own cells (1.0, 1.1)
+===========  ===========  ===========  ==========  ===================
+lane              27.342       25.215  26.0        15.342, 13.215
+base top         132.925      123.132  126.0       17.559, 16.273
+ECO 1            133.008      123.20   126.0       17.642, 16.34
+ECO 2            133.018      123.14   126.0       17.652, 16.28
+===========  ===========  ===========  ==========  ===================
+
+The base top by class, release 1.0 and 1.1: combinational 11.133 and
+11.880, registers 4.494 and 2.767, clock tree 1.933 and 1.626. The
+registers fell by 1.7 mW with the gates; the combinational power rose by
+0.7 mW, most of it in the top's logic towards the lanes (``u_lane3`` 1.25
+to 1.66 mW, ``ctl_wb_valid`` among it), in the outputs' cones and in the
+hold buffers of the 20 ps margin. By unit the largest are still the port
+buffers (4.13 mW), which nothing here can move, and the load return
+(1.56 mW), which the interface fixes.
+
+The lane by unit (fan-out rule), release 1.0 and 1.1: ``u_wb_pipe`` 3.60 and
+2.86, ``u_crossbar`` 3.77 and 3.71, clock tree 1.80 and 1.55, the four banks
+2.63 and 2.01, the four write buffers 2.29 and 1.79.
+
+Timing of the same layouts (sign-off's slack check, partial runs): setup at
+SS +10.0 ps (base), +9.5 ps (ECO 1), +9.6 ps (ECO 2), the worst path in
+each being the reset's bound from its pin to the synchronizer; hold at FF
++13.2, +12.8 and +12.8 ps. The lane's whole run: setup +74.8 ps, hold +9.9
+ps. Flat timing of the base: setup +27.1 ps at SS, hold +7.5 ps at FF
+(functional mode).
+
+Other activity points
+~~~~~~~~~~~~~~~~~~~~~
+
+The power bench's idle and half-rate runs (``make bench-power``), read by
+the flow's own report on each release's final lane layout with its own
+SPEF (``make power-lane STAGE=final``, 1.2% above sign-off on release 1.0's
+workload). For information only; no limit applies.
+
+==========  ===========  ===========
+Lane        Release 1.0  Release 1.1
+==========  ===========  ===========
+idle             15.163       13.189
+half rate        23.943       20.371
+workload         27.676       25.486
+==========  ===========  ===========
+
+The same for the base top, with each lane at its own report's figure for
+the same run and release:
+
+==========  ===========  ===========
+Top         Release 1.0  Release 1.1
+==========  ===========  ===========
+idle             72.511       62.328
+half rate       117.516      101.321
+workload        134.509      124.429
+==========  ===========  ===========
+
+Release 1.0's figures come from its layouts (``POWER_FROM`` the release
+run's build folder) and its RTL with the power bench beside it
+(``BENCH_ROOT`` a checkout of 603e4c3 with ``tb/power.f`` and
+``tb/prf_power_tb.sv`` added, whose ports are unchanged). At idle the
+clock gates leave the top's own cells 3.57 mW against 5.86 mW.
