@@ -304,15 +304,15 @@ sit behind one gate for each group of eight rows, opened by a commit to the
 group. The port register still takes every edge: gating it would need the
 valid from the pins, 610 ps into the cycle, at 24 gates across four lanes.
 
-========================  ==========  ==========
+========================  ===========  ==========
 Lane, sign-off power      Release 1.0  b9c07a2
-========================  ==========  ==========
-sequential                     4.834       3.823
-combinational                  8.396       7.488
-clock                          1.833       1.861
-macros (pins and 12.0)        12.279      12.311
-total                         27.342      25.484
-========================  ==========  ==========
+========================  ===========  ==========
+sequential                      4.834       3.823
+combinational                   8.396       7.488
+clock                           1.833       1.861
+macros (pins and 12.0)         12.279      12.311
+total                          27.342      25.484
+========================  ===========  ==========
 
 Clock tree settings (c474422)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
