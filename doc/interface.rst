@@ -240,9 +240,11 @@ Caps
 ``INTERVAL`` is not 0) the cap logic compares each thread's miss-stall count
 over the interval with ``STALL_THRESH``. If exactly one thread reached it,
 ``min(CAP_STEP, cap[s] - CAP_MIN, CAP_MAX - cap[o])`` registers move from the
-stalled thread ``s``'s cap to the other thread ``o``'s. The counts are copied
-to ``STALL0`` and ``STALL1`` and restart. An AXI4-Lite write to a cap in the
-same cycle wins over the interval's move.
+stalled thread ``s``'s cap to the other thread ``o``'s. Each move is sized
+from the caps with every earlier move included, so with ``INTERVAL`` 1 or 2
+the moves add up as if each had landed before the next interval ended. The
+counts are copied to ``STALL0`` and ``STALL1`` and restart. An AXI4-Lite
+write to a cap in the same cycle wins over the interval's move.
 
 Issue interface (``iss_``) and operands (``opd_``)
 --------------------------------------------------
@@ -741,7 +743,9 @@ Further rules
   high for ``W+5`` cycles.
 * The miss-stall counts cover the ``INTERVAL`` port cycles of
   ``ren_miss_stall`` up to and including the interval's last cycle. The move
-  is worked out from the caps of that cycle and lands two cycles later. A
+  is worked out from the caps of that cycle with every earlier move applied,
+  the one or two that land at its end or in the next cycle included, and
+  lands two cycles later. A
   cap write in the last cycle or the next cancels the move. A cap write in
   the cycle in which the move lands wins
   for that cap, and the other cap still moves. A cap already below

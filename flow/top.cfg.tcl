@@ -45,7 +45,7 @@ set west_pins {ren_ iss_}
 set east_pins {axi_}
 set centre_north_pins {wb_valid wb_tag wb_credit ld_out}
 set centre_north_width 80.0
-set south_centre_pins {scan_in clk rst_n axi_clk axi_rst_n scan_en ld_in scan_out}
+set south_centre_pins {scan_in clk rst_n scan_en ld_in scan_out}
 set south_centre_width 120.0
 
 # Supply grid

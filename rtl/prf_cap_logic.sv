@@ -2,7 +2,7 @@
 // cycles the miss-stall counts of the interval are copied to STALL0 and
 // STALL1 and restart, and when exactly one thread reached STALL_THRESH, up to
 // CAP_STEP registers of cap move from that thread to the other within
-// CAP_MIN and CAP_MAX. The rooms are taken from the interval's last cycle,
+// CAP_MIN and CAP_MAX. The rooms are taken in the interval's last cycle,
 // the amount and new caps are worked out in the next cycle, and the move
 // lands at the end of the cycle after that. A register write to a cap in the
 // first two cycles cancels the move; in the third it takes that cap's place.
@@ -159,20 +159,71 @@ module prf_cap_logic (
     .gated_clk(stall_last_clk)
   );
 
-  // Cap move, first stage: rooms of the stalled thread
-  logic [1:0][8:0]        source_room;
-  logic [1:0][8:0]        other_room;
-  logic                   move_start;
+  // Moves under way. With INTERVAL 1 or 2 a move starts while the two before
+  // it are still in their second or third stage, so its rooms count both of
+  // them: the one that lands at the end of this cycle and the armed one,
+  // whose amount is worked out in this cycle. A cap write in this cycle
+  // cancels the new move, so it needs no term here.
+  logic                   move;
   logic                   move_armed;
   logic                   move_source;
+  logic [1:0][8:0]        move_value;
   logic [8:0]             source_room_held;
   logic [8:0]             other_room_held;
   logic [8:0]             step_held;
+  logic                   source_below_step;
+  logic                   other_below_step;
+  logic                   other_below_source;
+  logic [8:0]             amount;
+  logic [1:0][8:0]        cap_landed;
+
+  // The three compares of the minimum run side by side
+  always_comb begin
+    source_below_step = source_room_held < step_held;
+    other_below_step = other_room_held < step_held;
+    other_below_source = other_room_held < source_room_held;
+    if (other_below_step && other_below_source) begin
+      amount = other_room_held;
+    end else if (source_below_step) begin
+      amount = source_room_held;
+    end else begin
+      amount = step_held;
+    end
+    for (int t = 0; t < 2; t++) begin
+      cap_landed[t] = move ? move_value[t] : cap[t];
+    end
+  end
+
+  // Cap move, first stage: rooms of the stalled thread. The armed amount is
+  // added to rooms taken from the landed caps, not to the caps, so that one
+  // adder follows the amount's minimum; adder, room compare and minimum in
+  // one path would not meet the cycle.
+  logic [1:0][10:0]       landed_source_room;
+  logic [1:0][10:0]       landed_other_room;
+  logic [1:0][10:0]       armed_change;
+  logic [1:0][10:0]       pending_source_room;
+  logic [1:0][10:0]       pending_other_room;
+  logic [1:0][8:0]        source_room;
+  logic [1:0][8:0]        other_room;
+  logic                   move_start;
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      source_room[t] = (cap[t] > cap_min) ? cap[t] - cap_min : '0;
-      other_room[t] = (cap_max > cap[1-t]) ? cap_max - cap[1-t] : '0;
+      landed_source_room[t] = {2'b00, cap_landed[t]} - {2'b00, cap_min};
+      landed_other_room[t] = {2'b00, cap_max} - {2'b00, cap_landed[1-t]};
+      if (!move_armed) begin
+        armed_change[t] = '0;
+      end else if (move_source == 1'(t)) begin
+        armed_change[t] = '0 - {2'b00, amount};
+      end else begin
+        armed_change[t] = {2'b00, amount};
+      end
+    end
+    for (int t = 0; t < 2; t++) begin
+      pending_source_room[t] = landed_source_room[t] + armed_change[t];
+      pending_other_room[t] = landed_other_room[t] - armed_change[1-t];
+      source_room[t] = pending_source_room[t][10] ? '0 : pending_source_room[t][8:0];
+      other_room[t] = pending_other_room[t][10] ? '0 : pending_other_room[t][8:0];
     end
     move_start = interval_end & (stalled[0] ^ stalled[1]) & ~write_hit[ADDR_CAP0] & ~write_hit[ADDR_CAP1];
   end
@@ -193,25 +244,17 @@ module prf_cap_logic (
     step_held <= {1'b0, cap_step};
   end
 
-  // Cap move, second stage: amount and new caps
-  logic [8:0]             amount;
+  // Cap move, second stage: new caps. They start from the caps after this
+  // cycle's landing, which are the caps that the move meets when it lands,
+  // since a cap write in this cycle cancels it.
   logic [8:0]             source_cap;
   logic [8:0]             other_cap;
-  logic                   move;
   logic                   move_next;
-  logic [1:0][8:0]        move_value;
   logic [1:0][8:0]        move_value_next;
 
   always_comb begin
-    amount = step_held;
-    if (source_room_held < amount) begin
-      amount = source_room_held;
-    end
-    if (other_room_held < amount) begin
-      amount = other_room_held;
-    end
-    source_cap = move_source ? cap[1] : cap[0];
-    other_cap = move_source ? cap[0] : cap[1];
+    source_cap = move_source ? cap_landed[1] : cap_landed[0];
+    other_cap = move_source ? cap_landed[0] : cap_landed[1];
     move_next = move_armed & ~write_hit[ADDR_CAP0] & ~write_hit[ADDR_CAP1];
     move_value_next[0] = move_source ? other_cap + amount : source_cap - amount;
     move_value_next[1] = move_source ? source_cap - amount : other_cap + amount;

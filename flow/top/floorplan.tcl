@@ -96,8 +96,8 @@ spread_pins [port_bits $centre_north_pins] north [expr {$centre - $centre_north_
   [expr {$centre + $centre_north_width / 2}] $centre_pin_layer
 
 # South: each lane's scan ports under that lane, since they pass straight
-# through; clocks, resets, the top's own chains and the load return input at
-# the centre
+# through; the core clock and reset, the top's own chains and the load
+# return input at the centre
 set lane_scan {}
 set index 0
 foreach lane $lane_order {
