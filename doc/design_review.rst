@@ -112,10 +112,9 @@ has not run yet.
      - margin
      - The flow makes run-time views without internal power.
      - lane and top power and IR sign-off runs. The run-time views drop the
-       internal power but keep the kit's leakage (128.9 uW for each
-       ``fakeregfile_64x64``), so each register-file macro counts 1.68 mW in
-       the lane's run against the specified 1.5 mW, an overestimate that is
-       still listed.
+       internal power and set the leakage to 0, as the specification's Power
+       section says, so each macro counts exactly its specified power (1.5 mW
+       for ``fakeregfile_64x64``, 3 mW for ``fakeram7_64x256``).
    * - DR-11
      - Goals at 99% of the rates let a design that loses one allocation cycle
        in a hundred pass, and the periods were rounded below 900 and 450 MHz.

@@ -169,11 +169,10 @@ block.
      - ``ren_*``, ``iss_*``
    * - east
      - M4
-     - AXI4-Lite
+     - AXI4-Lite, ``axi_clk`` and ``axi_rst_n`` included
    * - south, centre
      - M5
-     - ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``, ``scan_en``,
-       ``ld_in``, the top's own scan ports
+     - ``clk``, ``rst_n``, ``scan_en``, ``ld_in``, the top's own scan ports
    * - south, under each lane
      - M5
      - that lane's four scan inputs and outputs

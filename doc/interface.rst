@@ -79,7 +79,8 @@ cycle after the domain enters reset:
   issue and writeback interfaces carry on.
 
 After ``clk`` leaves reset the block returns ``WB_DEPTH``\ +1 credits for each
-bank, one a cycle, and ``ren_busy`` falls. The core must clear its own
+bank, one a cycle, and ``ren_busy`` falls after one cycle (see Further
+rules). The core must clear its own
 writeback credit counts while ``rst_n`` is low.
 
 Rename interface (``ren_``)
@@ -197,7 +198,9 @@ A release in port cycle ``k`` clears the tag's bit in ``alloc[t]`` at the end
 of ``k``. If ``t`` has at least one live checkpoint, the tag is also held back
 from ``t``: it can be granted to the other thread from ``k+1`` on, but to
 ``t`` only after ``t`` creates its next checkpoint or has no live checkpoint
-left. A release of a tag that ``t`` does not hold is a protocol error.
+left. A release in the port cycle that frees the last live checkpoint is
+not held back. A release of a tag that ``t`` does not hold is a protocol
+error.
 
 Checkpoints
 ~~~~~~~~~~~
@@ -350,8 +353,11 @@ It takes one write and one read at a time. A write is accepted when both
 ``awvalid`` and ``wvalid`` are high, with ``awready`` and ``wready`` high
 together for one cycle. Byte strobes apply to every writable field. Reads of
 unmapped addresses return 0 with OKAY, and writes to them are ignored with
-OKAY. When a read and a write of the same register are accepted in the same
-cycle, the order between them is free.
+OKAY. Address bits 1:0 are ignored. Writes to read-only registers are ignored
+with OKAY. Bits outside a register's field read as 0. Outside resets,
+``bvalid`` or ``rvalid`` rises at most three ``axi_clk`` cycles after the
+access is accepted. When a read and a write of the same register are
+accepted in the same cycle, the order between them is free.
 
 .. list-table::
    :header-rows: 1
@@ -578,6 +584,9 @@ AXI4-Lite accesses and resets
    * - Access in the first cycle in which ready is high again after a reset
      - Accepted and performed as usual.
 
+These outcomes hold for every address, ``STATUS``, ``CONFIG`` and unmapped
+ones included.
+
 Credits
 ~~~~~~~
 
@@ -734,9 +743,10 @@ Further rules
   above 4 acts as 4.
 * A slot with ``retry`` set and no pending refusal is served as a plain
   request.
-* ``ren_busy[t]`` is high in the first cycle after the domain leaves reset.
-  A request driven in the first cycle in which rename sees ``ren_busy[t]`` low
-  is served. The first served port cycle after reset has ``r`` = 1.
+* ``ren_busy[t]`` is high in the first cycle after the domain leaves reset
+  and low in the next. ``r`` is 0 in that cycle, so a request driven in the
+  first cycle in which rename sees ``ren_busy[t]`` low has ``r`` = 2. That
+  request is served.
 * During a walk of ``W`` rows, row ``i`` (0 for the first row read) is applied
   to ``alloc[t]`` at the end of busy cycle ``i+2``, so a tag that the walk
   frees is free to the other thread from the next cycle. ``ren_busy[t]`` is
@@ -748,8 +758,12 @@ Further rules
   lands two cycles later. A
   cap write in the last cycle or the next cancels the move. A cap write in
   the cycle in which the move lands wins
-  for that cap, and the other cap still moves. A cap already below
-  ``CAP_MIN`` or above ``CAP_MAX`` makes the move 0. A write to ``INTERVAL``
+  for that cap, and the other cap still moves. Every write to ``CAP0`` or
+  ``CAP1`` is a cap write, whatever its strobes. The move uses
+  ``STALL_THRESH``, ``CAP_MIN``, ``CAP_MAX`` and ``CAP_STEP`` as they stand
+  in the interval's last cycle. The move is 0 when the stalled thread's cap
+  is at or below ``CAP_MIN`` or the other cap is at or above ``CAP_MAX``. A
+  write to ``INTERVAL``
   restarts the interval whatever its value and strobes, an interval that
   ends in the write's cycle still moves, and a move already under way still
   lands.

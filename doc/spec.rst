@@ -360,8 +360,10 @@ feed the allocation loop from registers, so a new cap applies from the next
 cycle.
 
 The register map is in *Navigatrix-PRF interface*, section AXI4-Lite slave.
-The register file sits on ``clk``. Word offsets 0x0 to 0xF reach the slave in
-the free pool, and ``STATUS`` and ``CONFIG`` sit beside the AXI logic.
+The register file on ``clk`` performs every address, so the rules for
+accesses cut by a ``clk`` reset cover them all. Word offsets 0x0 to 0xF reach
+the cap logic in the allocation unit, ``STATUS`` and ``CONFIG`` are held in
+the register file itself, and every other address reads 0.
 
 Parity
 ------
