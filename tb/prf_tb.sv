@@ -531,12 +531,26 @@ module prf_tb;
     end
   endfunction
 
+  // Size of a move from the stalled thread, from the caps with every move
+  // under way applied: the one that lands at the end of this cycle and the
+  // armed one that lands at the end of the next
   function automatic logic [8:0] move_amount(reg_state_t state, bit from_one);
+    int cap [2];
     int source;
     int other;
     int amount;
-    source = from_one ? int'(state.cap1) : int'(state.cap0);
-    other = from_one ? int'(state.cap0) : int'(state.cap1);
+    cap[0] = int'(state.cap0);
+    cap[1] = int'(state.cap1);
+    if (state.land_valid) begin
+      cap[int'(state.land_source)] -= int'(state.land_amount);
+      cap[1 - int'(state.land_source)] += int'(state.land_amount);
+    end
+    if (state.arm_valid) begin
+      cap[int'(state.arm_source)] -= int'(state.arm_amount);
+      cap[1 - int'(state.arm_source)] += int'(state.arm_amount);
+    end
+    source = cap[int'(from_one)];
+    other = cap[1 - int'(from_one)];
     amount = int'(state.cap_step);
     if (source - int'(state.cap_min) < amount) begin
       amount = source - int'(state.cap_min);
@@ -551,9 +565,10 @@ module prf_tb;
   endfunction
 
   // One clk cycle of the register file, with the open AXI write performed
-  // in it or not. The move is sized from the caps of the interval's last
-  // cycle x, takes its new caps from those of x+1 and lands at the end of
-  // x+2. A cap write in x or x+1 cancels it, and one in x+2 wins for its cap.
+  // in it or not. The move is sized in the interval's last cycle x, from the
+  // caps with every earlier move applied, and lands at the end of x+2. A cap
+  // write in x or x+1 cancels it, and one in x+2 wins for its cap while the
+  // other cap still moves.
   function automatic reg_state_t regfile_next(reg_state_t state, logic [1:0] miss, bit write);
     reg_state_t next;
     bit cap_hit;
@@ -567,27 +582,27 @@ module prf_tb;
 
     // Move landing
     if (state.land_valid) begin
-      next.cap0 = state.land_cap0;
-      next.cap1 = state.land_cap1;
-    end
-
-    // New caps of an armed move
-    next.land_valid = state.arm_valid && !cap_hit;
-    if (state.arm_valid) begin
-      if (state.arm_source) begin
-        next.land_cap0 = state.cap0 + state.arm_amount;
-        next.land_cap1 = state.cap1 - state.arm_amount;
+      if (state.land_source) begin
+        next.cap0 = state.cap0 + state.land_amount;
+        next.cap1 = state.cap1 - state.land_amount;
       end else begin
-        next.land_cap0 = state.cap0 - state.arm_amount;
-        next.land_cap1 = state.cap1 + state.arm_amount;
+        next.cap0 = state.cap0 - state.land_amount;
+        next.cap1 = state.cap1 + state.land_amount;
       end
     end
+
+    // Armed move goes on to land
+    next.land_valid = state.arm_valid && !cap_hit;
+    next.land_source = next.land_valid ? state.arm_source : 1'b0;
+    next.land_amount = next.land_valid ? state.arm_amount : '0;
 
     // Interval end
     total0 = int'(state.count0) + int'(miss[0]);
     total1 = int'(state.count1) + int'(miss[1]);
     interval_end = state.interval != 0 && int'(state.position) >= int'(state.interval) - 1;
     next.arm_valid = 1'b0;
+    next.arm_source = 1'b0;
+    next.arm_amount = '0;
     if (interval_end) begin
       bit stalled0;
       bit stalled1;
@@ -596,8 +611,10 @@ module prf_tb;
       next.stall0 = 16'(total0);
       next.stall1 = 16'(total1);
       next.arm_valid = stalled0 != stalled1 && !cap_hit;
-      next.arm_source = stalled1;
-      next.arm_amount = move_amount(state, stalled1);
+      if (next.arm_valid) begin
+        next.arm_source = stalled1;
+        next.arm_amount = move_amount(state, stalled1);
+      end
     end
 
     // Interval counts, restarted by a write of INTERVAL

@@ -52,13 +52,14 @@ package prf_tb_pkg;
     logic [15:0] position;
     logic [15:0] count0;
     logic [15:0] count1;
-    // Cap move: armed after the interval's last cycle, then landing
+    // Cap moves under way: armed after the interval's last cycle, then
+    // landing, each with its stalled thread and its amount
     logic        arm_valid;
     logic        arm_source;
     logic [8:0]  arm_amount;
     logic        land_valid;
-    logic [8:0]  land_cap0;
-    logic [8:0]  land_cap1;
+    logic        land_source;
+    logic [8:0]  land_amount;
     logic        write_done;
   } reg_state_t;
 
