@@ -3353,6 +3353,316 @@ module prf_tb;
     end
   endtask
 
+  // Caps of a steady stall in closed form, apart from the bench's model.
+  // Thread trace_source reaches STALL_THRESH 1 in every interval from port
+  // cycle trace_begin on, so the first interval end that moves is
+  // trace_begin + phase, with phase below trace_period, and each move lands
+  // at the end of the second cycle after its interval end. Every move is
+  // min(CAP_STEP, rooms) of the caps with the earlier moves landed.
+  int trace_start [2];
+  int trace_source;
+  int trace_begin;
+  int trace_period;
+  int trace_step;
+  int trace_min;
+  int trace_max;
+  bit trace_phase_ok [2];
+  bit trace_failed;
+  int trace_occupancy;
+  int trace_read_toggle;
+
+  // Cap of thread t after the end of cycle c
+  function automatic int trace_cap(int t, int phase, int c);
+    int cap [2];
+    int landings;
+    int first;
+    cap[0] = trace_start[0];
+    cap[1] = trace_start[1];
+    first = trace_begin + phase + 2;
+    landings = c >= first ? (c - first) / trace_period + 1 : 0;
+    for (int i = 0; i < landings; i++) begin
+      int amount;
+      amount = trace_step;
+      if (cap[trace_source] - trace_min < amount) begin
+        amount = cap[trace_source] - trace_min;
+      end
+      if (trace_max - cap[1 - trace_source] < amount) begin
+        amount = trace_max - cap[1 - trace_source];
+      end
+      if (amount <= 0) begin
+        break;
+      end
+      cap[trace_source] -= amount;
+      cap[1 - trace_source] += amount;
+    end
+    return cap[t];
+  endfunction
+
+  task automatic trace_setup(int cap0, int cap1, int source, int period, int step, int cap_min, int cap_max);
+    trace_start[0] = cap0;
+    trace_start[1] = cap1;
+    trace_source = source;
+    trace_period = period;
+    trace_step = step;
+    trace_min = cap_min;
+    trace_max = cap_max;
+    trace_phase_ok[0] = 1'b1;
+    trace_phase_ok[1] = period > 1;
+    trace_failed = 1'b0;
+  endtask
+
+  // The phases that a read of cycles first to last fits are kept, and the
+  // read fails when none is left
+  task automatic trace_read(int t, int value, int first, int last);
+    bit any;
+    string expected;
+    any = 1'b0;
+    expected = "";
+    if (value < trace_min || value > trace_max) begin
+      fail($sformatf("CAP%0d read %0d in cycles %0d to %0d, outside CAP_MIN %0d and CAP_MAX %0d", t, value, first, last, trace_min, trace_max));
+    end
+    for (int p = 0; p < trace_period; p++) begin
+      bit fits;
+      if (!trace_phase_ok[p]) begin
+        continue;
+      end
+      fits = 1'b0;
+      for (int c = first; c <= last; c++) begin
+        fits |= trace_cap(t, p, c) == value;
+      end
+      for (int c = first; c <= last; c++) begin
+        if (c == first || trace_cap(t, p, c) != trace_cap(t, p, c - 1)) begin
+          expected = {expected, $sformatf(" %0d", trace_cap(t, p, c))};
+        end
+      end
+      trace_phase_ok[p] = fits;
+      any |= fits;
+    end
+    if (!any && !trace_failed) begin
+      trace_failed = 1'b1;
+      fail($sformatf("CAP%0d read %0d in cycles %0d to %0d, expected one of%s: moves of %0d every %0d cycles from port cycle %0d, within %0d and %0d",
+                     t, value, first, last, expected, trace_step, trace_period, trace_begin, trace_min, trace_max));
+    end
+  endtask
+
+  // Grants of the thread that gains, asking for four registers every cycle,
+  // against its cap at the start of port cycle k
+  task automatic trace_grants(int k, int granted);
+    int t;
+    bit any;
+    int expected;
+    t = 1 - trace_source;
+    any = 1'b0;
+    expected = 0;
+    for (int p = 0; p < trace_period; p++) begin
+      int room;
+      if (!trace_phase_ok[p]) begin
+        continue;
+      end
+      room = trace_cap(t, p, k - 1) - trace_occupancy;
+      room = room < 0 ? 0 : (room > 4 ? 4 : room);
+      expected = room;
+      trace_phase_ok[p] = room == granted;
+      any |= room == granted;
+    end
+    if (!any && !trace_failed) begin
+      trace_failed = 1'b1;
+      fail($sformatf("thread %0d granted %0d in port cycle %0d at occupancy %0d, expected %0d from its cap: moves of %0d every %0d cycles from port cycle %0d",
+                     t, granted, k, trace_occupancy, expected, trace_step, trace_period, trace_begin));
+    end
+    trace_occupancy += granted;
+    if (granted > 0 && trace_occupancy > trace_max) begin
+      fail($sformatf("thread %0d holds %0d registers, above CAP_MAX %0d", t, trace_occupancy, trace_max));
+    end
+  endtask
+
+  // Thread t asks for four registers every cycle, the first slot with retry
+  task automatic ask_four(int t);
+    drive_set_ren = 1'b1;
+    for (int s = 0; s < count_4; s++) begin
+      drive.req_valid[s] = 1'b1;
+      drive.req_thread[s] = 1'(t);
+    end
+    drive.req_retry[0] = 1'b1;
+  endtask
+
+  task automatic fill_thread(int t, int count);
+    for (int i = 0; i < 80 && popcount256(model.alloc[t]) < count; i++) begin
+      ask_four(t);
+      tick();
+    end
+    run_cycles(4);
+  endtask
+
+  // Steady stall of trace_source for a number of cycles, with CAP0 and CAP1
+  // read one after the other. With track, the other thread asks for four
+  // registers every cycle, so its grants show its cap in every cycle.
+  task automatic trace_run(int cycles, bit track);
+    int reads;
+    int gainer;
+    gainer = 1 - trace_source;
+    reads = axi_reads_done;
+    trace_begin = cyc + 1;
+    trace_occupancy = popcount256(model.alloc[gainer]);
+    for (int i = 0; i < cycles; i++) begin
+      drive.miss = trace_source == 1 ? 2'b10 : 2'b01;
+      if (track) begin
+        ask_four(gainer);
+      end
+      if (axi_read_queue.size() == 0 && !ar_driving && !r_waiting) begin
+        trace_read_toggle = 1 - trace_read_toggle;
+        axi_read(trace_read_toggle == 1 ? ADDR_CAP0 : ADDR_CAP1);
+      end
+      tick();
+      if (axi_reads_done != reads) begin
+        reads = axi_reads_done;
+        trace_read(rd_addr == ADDR_CAP1, int'(last_read_data), rd_from - 2, rd_until);
+      end
+      if (track && cyc - 1 >= trace_begin) begin
+        trace_grants(cyc - 1, $countones(ren_obs.gnt_valid));
+      end
+    end
+    wait_axi_idle();
+  endtask
+
+  task automatic cap_settings(int cap0, int cap1, int cap_min, int cap_max, int step, int interval);
+    wait_axi_idle();
+    axi_write(ADDR_INTERVAL, 32'd0);
+    axi_write(ADDR_CAP_MIN, 32'(cap_min));
+    axi_write(ADDR_CAP_MAX, 32'(cap_max));
+    axi_write(ADDR_CAP_STEP, 32'(step));
+    axi_write(ADDR_STALL_THRESH, 32'd1);
+    axi_write(ADDR_CAP0, 32'(cap0));
+    axi_write(ADDR_CAP1, 32'(cap1));
+    axi_write(ADDR_INTERVAL, 32'(interval));
+    wait_axi_idle();
+  endtask
+
+  // Stall of thread 0 for a number of cycles with INTERVAL 1, one register
+  // write queued after six of them. Thread 1 asks for registers until the
+  // last move has landed.
+  task automatic stall_with_write(int cycles, logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
+    for (int i = 0; i < cycles + 6; i++) begin
+      drive.miss = i < cycles ? 2'b01 : 2'b00;
+      ask_four(1);
+      if (i == 6) begin
+        axi_write(addr, data, strobe);
+      end
+      if (i % 8 == 0) begin
+        axi_read(i % 16 == 0 ? ADDR_CAP0 : ADDR_CAP1);
+      end
+      tick();
+    end
+    axi_write(ADDR_INTERVAL, 32'd0);
+    wait_axi_idle();
+  endtask
+
+  task automatic caps_overlap();
+    int cap1;
+    gen_ren = 0;
+    gen_miss = 0;
+    run_cycles(4);
+    release_all();
+
+    // INTERVAL 2: each move is sized in the cycle in which the one before it
+    // lands. Thread 1 takes the registers that its cap gains.
+    cap_settings(128, 128, 32, 224, 3, 2);
+    fill_thread(1, 128);
+    trace_setup(128, 128, 0, 2, 3, 32, 224);
+    trace_run(100, 1'b1);
+    axi_write(ADDR_INTERVAL, 32'd0);
+    wait_axi_idle();
+    expect_register(ADDR_CAP0, 32'd32);
+    expect_register(ADDR_CAP1, 32'd224);
+    expect_register(ADDR_OCC1, 32'd224);
+    release_all();
+
+    // INTERVAL 1: three moves under way in every cycle, far from the limits
+    // until thread 0's cap reaches 0 with a last move of 1
+    cap_settings(250, 250, 0, 511, 3, 1);
+    trace_setup(250, 250, 0, 1, 3, 0, 511);
+    trace_run(100, 1'b0);
+    axi_write(ADDR_INTERVAL, 32'd0);
+    wait_axi_idle();
+    expect_register(ADDR_CAP0, 32'd0);
+    expect_register(ADDR_CAP1, 32'd500);
+
+    // INTERVAL 1 the other way, thread 0 taking 3 registers every cycle
+    // until CAP_MAX leaves room for 1
+    cap_settings(40, 170, 0, 200, 3, 1);
+    fill_thread(0, 40);
+    trace_setup(40, 170, 1, 1, 3, 0, 200);
+    trace_run(70, 1'b1);
+    axi_write(ADDR_INTERVAL, 32'd0);
+    wait_axi_idle();
+    expect_register(ADDR_CAP0, 32'd200);
+    expect_register(ADDR_CAP1, 32'd10);
+    expect_register(ADDR_OCC0, 32'd200);
+    release_all();
+
+    // INTERVAL 5 rewritten to 1 while a move is under way. The write comes
+    // 0 to 9 cycles later in each round, so over the ten rounds it falls in
+    // every cycle of the interval, the one after an interval end among
+    // them. Thread 0's cap goes from 45 down to CAP_MIN whatever the cycle.
+    cap_settings(45, 100, 32, 300, 3, 0);
+    fill_thread(1, 100);
+    cap1 = 100;
+    for (int delay = 0; delay < 10; delay++) begin
+      axi_write(ADDR_CAP0, 32'd45);
+      axi_write(ADDR_INTERVAL, 32'd5);
+      while (!axi_idle()) begin
+        drive.miss = 2'b01;
+        ask_four(1);
+        tick();
+      end
+      for (int i = 0; i < delay + 24; i++) begin
+        drive.miss = i < delay + 20 ? 2'b01 : 2'b00;
+        ask_four(1);
+        if (i == delay) begin
+          axi_write(ADDR_INTERVAL, 32'd1);
+        end
+        tick();
+      end
+      axi_write(ADDR_INTERVAL, 32'd0);
+      wait_axi_idle();
+      cap1 += 13;
+      expect_register(ADDR_CAP0, 32'd32);
+      expect_register(ADDR_CAP1, 32'(cap1));
+      expect_register(ADDR_OCC1, 32'(cap1));
+    end
+    release_all();
+
+    // Cap writes in the middle of an INTERVAL 1 stall of 30 cycles meet
+    // three moves: the write's cycle is the last cycle of one, which it
+    // cancels, the second stage of the next older, which it also cancels,
+    // and the landing of the one before, where the write wins for its cap
+    // and the other cap still moves. A write with no strobe keeps its cap
+    // as it was before that landing.
+    cap_settings(200, 40, 0, 300, 3, 1);
+    fill_thread(1, 40);
+    stall_with_write(30, ADDR_CAP0, 32'd0, 4'h0);
+    expect_register(ADDR_CAP0, 32'd119);
+    expect_register(ADDR_CAP1, 32'd124);
+    expect_register(ADDR_OCC1, 32'd124);
+    release_all();
+    cap_settings(200, 40, 0, 300, 3, 1);
+    fill_thread(1, 40);
+    stall_with_write(30, ADDR_CAP0, 32'd150, 4'hF);
+    expect_register(ADDR_CAP1, 32'd124);
+    expect_register(ADDR_OCC1, 32'd124);
+    axi_read(ADDR_CAP0);
+    wait_axi_idle();
+    release_all();
+    cap_settings(200, 40, 0, 300, 3, 1);
+    fill_thread(1, 40);
+    stall_with_write(30, ADDR_CAP1, 32'd60, 4'hF);
+    expect_register(ADDR_CAP0, 32'd116);
+    axi_read(ADDR_CAP1);
+    axi_read(ADDR_OCC1);
+    wait_axi_idle();
+    release_all();
+  endtask
+
   task automatic test_caps();
     gen_ren = 1;
     gen_rd = 0;
@@ -3480,6 +3790,7 @@ module prf_tb;
     wait_axi_idle();
     axi_write(ADDR_INTERVAL, 32'd0);
     wait_axi_idle();
+    caps_overlap();
     run_cycles(10);
   endtask
 
