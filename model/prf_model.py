@@ -202,7 +202,8 @@ class Options:
     move's cycle open. The defaults follow the RTL: row i of a walk read at
     the end of k+1+i, registered, ANDed at the end of k+3+i, occupancy exact
     two cycles after the last row, and the move landing two cycles after the
-    interval's last cycle. A cap write before the move lands cancels it."""
+    interval's last cycle. A cap write before the landing cycle cancels the
+    move, and one in the landing cycle wins for its cap."""
     wb_depth: int = 4
     walk_and_delay: int = 3
     walk_recount: int = 2
@@ -322,6 +323,7 @@ class PrfModel:
         elif offset == REG_INTERVAL:
             self.interval = self.merge_strobes(self.interval, data, strobe, 16)
             self.interval_count = 0
+            self.stall_count = [0, 0]
         elif offset == REG_STALL_THRESH:
             self.stall_thresh = self.merge_strobes(self.stall_thresh, data, strobe, 16)
         elif offset == REG_STATUS:
@@ -755,10 +757,10 @@ class PrfModel:
             self.credit_reg[bank] = int(pending > 0)
             self.credit_count[bank] = pending - int(pending > 0)
 
-        # caps and registers
+        # caps and registers. An interval that ends in the cycle of an
+        # INTERVAL write still moves, and the write restarts the counts.
         self.stall_count = [self.stall_count[t] + inputs.miss_stall[t] for t in range(2)]
-        restart = inputs.reg_write is not None and inputs.reg_write[0] == REG_INTERVAL
-        if self.interval and not restart:
+        if self.interval:
             self.interval_count += 1
             if self.interval_count >= self.interval:
                 self.moves[x + self.options.cap_move_delay] = self.interval_end()
