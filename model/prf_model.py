@@ -775,16 +775,22 @@ class PrfModel:
                 self.cap[thread] += amount
 
     def interval_end(self):
-        """Move of one interval end, from the caps before any write of this cycle."""
+        """Move of one interval end, from the caps before any write of this
+        cycle with every move still under way added, so that with INTERVAL 1
+        or 2 the moves add up as if each had landed before the next began."""
         self.interval_count = 0
         stalled = [self.stall_count[t] >= self.stall_thresh for t in range(2)]
         self.stall_snapshot = list(self.stall_count)
         self.stall_count = [0, 0]
         if stalled[0] == stalled[1]:
             return None
+        cap = list(self.cap)
+        for move in self.moves.values():
+            for thread, amount in move or []:
+                cap[thread] += amount
         source = 0 if stalled[0] else 1
         other = 1 - source
-        amount = min(self.cap_step, self.cap[source] - self.cap_min, self.cap_max - self.cap[other])
+        amount = min(self.cap_step, cap[source] - self.cap_min, self.cap_max - cap[other])
         if amount <= 0:
             return None
         return [(source, -amount), (other, amount)]
@@ -1144,6 +1150,71 @@ def scenario_caps(options):
     return f"move of CAP_STEP at the interval end, write wins: caps {model.cap}"
 
 
+def scenario_cap_overlap(options):
+    def setup(caps, cap_min, cap_max, interval):
+        driver = Driver(options)
+        driver.reset()
+        settings = [(REG_STALL_THRESH, 1), (REG_CAP_STEP, 3), (REG_CAP_MIN, cap_min), (REG_CAP_MAX, cap_max),
+                    (REG_CAP0, caps[0]), (REG_CAP1, caps[1]), (REG_INTERVAL, interval)]
+        for offset, value in settings:
+            driver.step(Inputs(reg_write=(offset, value, 0xF)))
+        return driver
+
+    # caps after each cycle of a thread 0 stall, the first cycle being 0
+    def stall(driver, cycles, stalled=None, writes=None):
+        trace = []
+        for step in range(cycles):
+            miss = [1, 0] if stalled is None or step < stalled else [0, 0]
+            driver.step(Inputs(miss_stall=miss, reg_write=(writes or {}).get(step)))
+            trace.append(list(driver.model.cap))
+        return trace
+
+    # INTERVAL 2: the interval ends in cycle 1, 3, 5 and so on, and each move
+    # lands two cycles later
+    trace = stall(setup([128, 128], 32, 224, 2), 100)
+    for step, caps in enumerate(trace):
+        landed = (step - 3) // 2 + 1 if step >= 3 else 0
+        cap0 = max(32, 128 - 3 * landed)
+        check(caps == [cap0, 256 - cap0], f"INTERVAL 2, cycle {step}: caps {caps}, expected {[cap0, 256 - cap0]}")
+
+    # INTERVAL 1: 3 every cycle from cycle 2 on, then a last move of 1
+    trace = stall(setup([250, 250], 0, 511, 1), 100)
+    for step, caps in enumerate(trace):
+        cap0 = max(0, 250 - 3 * (step - 1)) if step >= 2 else 250
+        check(caps == [cap0, 500 - cap0], f"INTERVAL 1, cycle {step}: caps {caps}, expected {[cap0, 500 - cap0]}")
+
+    # INTERVAL 5 ends in cycle 4 and moves 36 to 33 at the end of cycle 6. A
+    # write of INTERVAL 1 in cycle 5 makes cycle 6 an interval end, whose move
+    # sees that landing and takes the last register to CAP_MIN; a write in
+    # cycle 4 keeps that interval's move and makes cycle 5 an end.
+    for write_cycle, expected in ((5, [36] * 6 + [33, 33] + [32] * 8), (4, [36] * 6 + [33] + [32] * 9)):
+        driver = setup([36, 100], 32, 300, 5)
+        trace = stall(driver, 16, writes={write_cycle: (REG_INTERVAL, 1, 0xF)})
+        check([caps[0] for caps in trace] == expected,
+              f"INTERVAL 1 written in cycle {write_cycle}: CAP0 {[caps[0] for caps in trace]}, expected {expected}")
+        check(trace[-1] == [32, 104], f"INTERVAL 1 written in cycle {write_cycle}: caps {trace[-1]}")
+
+    # A cap write in cycle 10 of a 30-cycle stall with INTERVAL 1 cancels the
+    # moves of cycles 9 and 10 and wins over the landing of cycle 8's move
+    for write, expected in (((REG_CAP0, 0, 0x0), [119, 124]), ((REG_CAP0, 150, 0xF), [93, 124]),
+                            ((REG_CAP1, 60, 0xF), [116, 117])):
+        trace = stall(setup([200, 40], 0, 300, 1), 36, stalled=30, writes={10: write})
+        check(trace[-1] == expected, f"cap write {write} in an INTERVAL 1 stall: caps {trace[-1]}, expected {expected}")
+    check(trace[9:14] == [[176, 64], [173, 60], [173, 60], [173, 60], [170, 63]], f"CAP1 write against three moves {trace[9:14]}")
+
+    # Misses while INTERVAL is 0 are not counted, since its write restarts
+    # the counts, so only thread 0 is stalled when the interval ends
+    driver = setup([128, 128], 32, 224, 0)
+    for _ in range(20):
+        driver.step(Inputs(miss_stall=[0, 1]))
+    driver.step(Inputs(reg_write=(REG_INTERVAL, 3, 0xF)))
+    stall(driver, 3)
+    stalls = [driver.model.reg_read(REG_STALL0), driver.model.reg_read(REG_STALL1)]
+    driver.idle(2)
+    check(stalls == [3, 0] and driver.model.cap == [125, 131], f"restarted counts: STALL {stalls}, caps {driver.model.cap}")
+    return "INTERVAL 2 and 1 move 3 a move up to the limits, a restart and cap writes meet moves under way"
+
+
 def scenario_eco(options):
     report = []
     for rule in ("base", "eco1"):
@@ -1286,6 +1357,7 @@ SCENARIOS = [
     ("write burst", scenario_write_burst),
     ("parity", scenario_parity),
     ("caps", scenario_caps),
+    ("cap overlap", scenario_cap_overlap),
     ("late changes", scenario_eco),
     ("random rename", scenario_random_rename),
     ("random traffic", scenario_random_traffic),
