@@ -1469,7 +1469,7 @@ module prf_tb;
     // Busy after reset
     if (c <= busy_fall_cycle && ren_busy === 2'b00) begin
       busy_fall_cycle = c - 1;
-      // The first served port cycle after reset has r = 1
+      // ren_busy is first low in the second cycle after reset, where r is 1
       if (rotation_at(c) != 1) begin
         fail($sformatf("allocation rotation %0d in port cycle %0d, the first after reset, expected 1", rotation_at(c), c));
       end
