@@ -62,7 +62,7 @@ reason = "accesses are whole 32-bit words, so address bits 1:0 are not decoded, 
 start = "build/top/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 except = [
-  "_29102_", "_29103_", "_29104_", "_29105_", "_29106_", "_29107_", "_29108_", "_29109_"
+  "_29458_", "_29459_", "_29460_", "_29461_", "_29462_", "_29463_", "_29464_"
 ]
 reason = "the ECO removes the base gates that its cut leaves without a load: the old replay gates, whose registers now read the patch, and the gates that fed only them"
 

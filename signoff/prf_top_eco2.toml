@@ -62,11 +62,10 @@ reason = "accesses are whole 32-bit words, so address bits 1:0 are not decoded, 
 start = "build/top/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 except = [
-  "_32869_", "rebuffer13616", "rebuffer13617", "rebuffer13618",
-  "rebuffer13621", "rebuffer16020", "rebuffer5748", "rebuffer5750", "rebuffer5751",
-  "rebuffer5754", "rebuffer5757", "rebuffer5761"
+  "rebuffer15012", "rebuffer15013", "rebuffer5577", "rebuffer5580", "rebuffer5583", "rebuffer5586",
+  "rebuffer5588", "rebuffer5590", "rebuffer5591", "rebuffer5593"
 ]
-reason = "the ECO's gates take over the allocation loop's loads of the cap room registers, so it removes the base buffers that then drive nothing (11), and the placer moves a base gate that timing repair resized (1)"
+reason = "the ECO's gates take over the allocation loop's loads of the cap room registers, so it removes the base buffers that then drive nothing (10)"
 
 # The ECO's own budget: at most 300 cells added or moved against the base
 [[goal]]

@@ -86,12 +86,14 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 # Database helpers
 
 # Place, master and orientation of every cell, and the pins of every
-# signal net, to find what an edit changed
+# signal net, to find what an edit changed. Places are those of the DEF: a
+# cell's origin shifts when it is resized in a flipped orientation, although
+# the cell stays where it was.
 proc cell_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isFiller]} continue
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $places
 }
@@ -131,7 +133,7 @@ proc changed_nets {places pins} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $places $name]
-        && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]} continue
+        && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
