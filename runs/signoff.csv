@@ -36,35 +36,35 @@ prf_top_eco1,bench_alloc_rate,4
 prf_top_eco1,bench_cycles,1200
 prf_top_eco1,bench_read_rate,8
 prf_top_eco1,bench_write_rate,4
-prf_top_eco1,cell_area_um2,4811.34
+prf_top_eco1,cell_area_um2,4955.13
 prf_top_eco1,core_area_um2,92334.1
 prf_top_eco1,die_area_um2,94224.6
-prf_top_eco1,eco_cells_added_or_moved,284
+prf_top_eco1,eco_cells_added_or_moved,299
 prf_top_eco1,excepted_endpoints,8
 prf_top_eco1,exceptions,10
-prf_top_eco1,hold_slack_ns,0.010072
+prf_top_eco1,hold_slack_ns,0.01565
 prf_top_eco1,max_delays_ns,13.3333
 prf_top_eco1,period_ns,1.11111
-prf_top_eco1,power_mw,133.008
-prf_top_eco1,setup_slack_ns,0.039252
-prf_top_eco1,synth_cells,22217
-prf_top_eco1,timed_endpoints,28122
-prf_top_eco1,wire_length_um,540741
+prf_top_eco1,power_mw,123.412
+prf_top_eco1,setup_slack_ns,0.006524
+prf_top_eco1,synth_cells,23503
+prf_top_eco1,timed_endpoints,27762
+prf_top_eco1,wire_length_um,519825
 prf_top_eco2,bench_alloc_rate,4
 prf_top_eco2,bench_cycles,1200
 prf_top_eco2,bench_read_rate,8
 prf_top_eco2,bench_write_rate,4
-prf_top_eco2,cell_area_um2,4783.99
+prf_top_eco2,cell_area_um2,4920.3
 prf_top_eco2,core_area_um2,92334.1
 prf_top_eco2,die_area_um2,94224.6
-prf_top_eco2,eco_cells_added_or_moved,141
+prf_top_eco2,eco_cells_added_or_moved,81
 prf_top_eco2,excepted_endpoints,8
 prf_top_eco2,exceptions,10
-prf_top_eco2,hold_slack_ns,0.010102
+prf_top_eco2,hold_slack_ns,0.015105
 prf_top_eco2,max_delays_ns,13.3333
 prf_top_eco2,period_ns,1.11111
-prf_top_eco2,power_mw,133.018
-prf_top_eco2,setup_slack_ns,0.0139
-prf_top_eco2,synth_cells,21885
-prf_top_eco2,timed_endpoints,28054
-prf_top_eco2,wire_length_um,538472
+prf_top_eco2,power_mw,123.325
+prf_top_eco2,setup_slack_ns,0.011573
+prf_top_eco2,synth_cells,22036
+prf_top_eco2,timed_endpoints,27694
+prf_top_eco2,wire_length_um,518328
