@@ -51,13 +51,14 @@ list and one set of views for the lane.
 
 Each ECO revision holds its own change and not the other's. The ECOs change
 no port, pin, clock, clock gate or scan chain count. ECO 1's 17 new flops
-lengthen top ``clk`` chains (``build/eco1/scan/chains.txt``): chain 1 from
-1,404 to 1,420 flops and chain 2 from 1,403 to 1,404. ECO 2 adds no flop,
-and its chains are the base's. The lane, the macros, the outline and every
-unchanged cell's place are the base's. ECO 1 adds 284 cells and moves none,
-ECO 2 adds or moves 141, against a budget of 300 each (``runs/eco.rst``).
-Both are signed off (ECO 2 at commit ab5feac, ECO 1 at 757543b). Each is proved equal to its patched RTL's netlist
-register by register. In ECO 1 the two winners of a bank take its bank
+lengthen top ``clk`` chains (``build/eco1/scan/chains.txt``): on the base
+of commit a7b5c7c, chain 1 from 1,356 to 1,372 flops and chain 2 from 1,355
+to 1,356. ECO 2 adds no flop, and its chains are the base's. The lane, the
+macros, the outline and every unchanged cell's place are the base's. On
+that base ECO 1 adds 299 cells and ECO 2 81, and neither moves any, against
+a budget of 300 each (``runs/cap-moves.rst``). Release 1.0's revisions are
+signed off (``runs/release-1.0.rst``). Each revision is proved equal to its
+patched RTL's netlist register by register. In ECO 1 the two winners of a bank take its bank
 ports in port order, as in the base, which is not seen at the pins.
 
 For the integrator the revisions differ only inside the top: the same pins,
@@ -80,34 +81,31 @@ buffers of the ECO stage orange, resized cells yellow and moved cells
 magenta. In the whole-top pictures every marked cell is drawn at least 3 um
 square, so that it shows; the region pictures draw cells at their size.
 
-ECO 1's 284 patch cells (267 gates and the 17 loss-bit flops) form one
-cluster in the south strip below the west half of ``u_lane1``, between x =
-256 and 349 um and y = 12 and 34 um, running into the read arbitration's
-registers at its east end. Its 121 resized cells (threshold voltage only)
-sit mostly among those registers, with a few along the south strip to the
-west. The main free pool, east of the checkpoint memories, is about 150 um
-west of the patch; a second group of free-pool registers sits south of the
-channel between ``u_lane1`` and ``u_lane2``.
+On the base of commit a7b5c7c, ECO 1's 278 patch cells (261 gates and the
+17 loss-bit flops) form one cluster in the south strip below the west end of
+``u_lane0``, at about x = 105 to 130 um, against the read arbitration's
+registers at the east edge of the main free pool; two patch gates sit
+further east, below the west half of ``u_lane1``. Its 21 repair buffers run
+east along the south strip from the cluster to about x = 316 um, and its 68
+resized cells sit mostly in and beside the cluster.
 
 .. image:: images/top_eco1_final.png
-   :alt: ECO 1 on the whole top, its patch cells in one cluster south of u_lane1
+   :alt: ECO 1 on the whole top, its patch cells in one cluster south of u_lane0
 
 .. image:: images/top_eco1_patch.png
-   :alt: ECO 1's patch region below u_lane1, patch cells beside the read arbitration's registers
+   :alt: ECO 1's patch region below u_lane0 and u_lane1, patch cells beside the read arbitration's registers
 
-ECO 2's 29 patch gates sit in the rows just below ``u_lane1``, about 45 um
-east of its west edge (x = 280 to 289 um), with two single gates further
-west below ``u_lane0`` and ``u_lane1``; the one moved cell is beside the
-cluster. Its 111 repair buffers run along the whole south strip, bunched
-near the patch and over the second free-pool group, and three of its four
-resized cells are at the east edge of the checkpoint memories, inside the
-main free pool.
+ECO 2's 29 patch gates sit in the south strip below the west end of
+``u_lane0``, at about x = 110 to 145 um, with one beside the north
+checkpoint memory's east edge. Its 52 repair buffers are bunched around the
+patch and over the main free pool, and its 9 resized cells are among them.
+No cell of either revision moved.
 
 .. image:: images/top_eco2_final.png
-   :alt: ECO 2 on the whole top, patch gates below u_lane1 and repair buffers along the south strip
+   :alt: ECO 2 on the whole top, patch gates and repair buffers below the west end of u_lane0
 
 .. image:: images/top_eco2_patch.png
-   :alt: ECO 2's patch region below u_lane0 and u_lane1
+   :alt: ECO 2's patch region below the west end of u_lane0
 
 Views
 -----

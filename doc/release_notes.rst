@@ -23,12 +23,19 @@ the block. What changed:
 - **ECO revisions.** Both are rebuilt on the new base by their own scripts.
   ECO 1's patch reads the kept bank matches; ECO 2's placement keeps none of
   its own repair buffers.
+- **Cap moves.** With ``INTERVAL`` at 1 or 2 each move is now sized from the
+  caps with every earlier move included, and no move is lost. Release 1.0
+  lets the caps pass ``CAP_MIN`` and ``CAP_MAX`` with ``INTERVAL`` 2 and
+  loses every other move with ``INTERVAL`` 1. Moves whose interval ends lie
+  three or more cycles apart are the same in both releases
+  (``runs/cap-moves.rst``). The top was laid out again for it, and both ECO
+  revisions were rebuilt on the new base.
 
 The reasons and the figures before and after are in ``runs/power.rst``,
 the review of the new clock gates in ``doc/design_review.rst`` (PR rows).
-Release 1.1 is not made yet: the whole sign-off runs of the candidate's
-layouts with ``--record``, and then the release run, are still to come.
-The README gives the candidate's figures and what is open.
+Release 1.1 is not made yet. The whole sign-off runs with ``--record`` on
+the layouts of commit a7b5c7c are in ``runs/cap-moves.rst``; the release
+run is still to come. The README gives their figures and what is open.
 
 Release 1.0
 -----------

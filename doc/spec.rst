@@ -353,7 +353,12 @@ made. The move takes two register stages, because the room compares, the
 minimum and the cap adders in one cycle came to about 1 ns at the slow
 corner. The rooms are registered at the end of the interval's last cycle,
 the new caps at the end of the next, and the move lands at the end of the
-cycle after that. A cap written over AXI4-Lite in either of the first two
+cycle after that. With ``INTERVAL`` 1 or 2 the moves overlap, so the rooms
+are taken from the caps after the landing in that cycle, plus or minus the
+armed move's amount, and the new caps start from the caps after the landing
+in their own cycle. The armed amount's minimum (three compares side by
+side) and one adder then stand ahead of the room compares, a path that
+placed at +66.6 ps with ideal clocks (``runs/cap-moves.rst``). A cap written over AXI4-Lite in either of the first two
 cycles cancels the move. A cap written in the landing cycle keeps the
 written value, and the other cap still takes its part of the move. The caps
 feed the allocation loop from registers, so a new cap applies from the next

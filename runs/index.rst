@@ -352,3 +352,27 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - 40,196 (base)
      - 4,964.1 cells, 92,334.1 core
      - :doc:`power`
+   * - cap-moves-place
+     - top
+     - 56d9b48 (and two earlier forms, not committed)
+     - global placement, ideal clocks: rooms' path +50.8, +40.8 and +66.6 ps for the three forms of the fix, +83.9 before it
+     - +66.6
+     - 0
+     - +13.4
+     - n/a
+     - n/a
+     - 35,994
+     - n/a
+     - :doc:`cap-moves`
+   * - cap-moves-T12
+     - top, ECO 1, ECO 2
+     - a7b5c7c
+     - whole sign-off runs with ``--record``: 30 checks passed in each, ``record`` failed on the previous candidate's pending rows; ECO cells 299 and 81; own checks pass
+     - +12.3, +6.5, +11.6 (sign-off)
+     - 0
+     - +15.5, +15.7, +15.1 (sign-off)
+     - n/a
+     - 0 judged
+     - 38,423 (base, flow)
+     - 4,914.6 cells, 92,334.1 core
+     - :doc:`cap-moves`

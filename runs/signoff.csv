@@ -19,19 +19,19 @@ prf_top,bench_alloc_rate,4
 prf_top,bench_cycles,1200
 prf_top,bench_read_rate,8
 prf_top,bench_write_rate,4
-prf_top,cell_area_um2,4772.62
+prf_top,cell_area_um2,4914.58
 prf_top,core_area_um2,92334.1
 prf_top,die_area_um2,94224.6
 prf_top,excepted_endpoints,8
 prf_top,exceptions,10
-prf_top,hold_slack_ns,0.010073
+prf_top,hold_slack_ns,0.015494
 prf_top,max_delays_ns,13.3333
 prf_top,period_ns,1.11111
-prf_top,power_mw,132.925
-prf_top,setup_slack_ns,0.056366
-prf_top,synth_cells,22045
-prf_top,timed_endpoints,28054
-prf_top,wire_length_um,536837
+prf_top,power_mw,123.319
+prf_top,setup_slack_ns,0.012349
+prf_top,synth_cells,22218
+prf_top,timed_endpoints,27694
+prf_top,wire_length_um,516814
 prf_top_eco1,bench_alloc_rate,4
 prf_top_eco1,bench_cycles,1200
 prf_top_eco1,bench_read_rate,8
