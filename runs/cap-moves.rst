@@ -179,3 +179,19 @@ The worst setup path in sign-off is the load bank select into lane 3
 by the patch's paths from ``u_read_arb.reverse_order`` (+7.5 ps). The reset
 input, which bound the previous candidate at +10.0 ps, has +27.8 ps in the
 base.
+
+With the rows removed, two tops ran whole once more on the same layouts,
+each from a clean clone with ``build`` linked to the same build folder, so
+that ``record`` compared the figures just recorded. The clones had no locked
+copy beside them, so ``lock`` had nothing to compare; the first runs' lock
+checks passed.
+
+- ECO 1, commit 9ce5295 (design inputs as a7b5c7c), ``-j 4``:
+  ``SIGNOFF PASS prf_top_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults`` (5,638 s, 18.5 GiB); ``record`` 20 of 20 items passed.
+- Base, commit b83b28b (pending list empty), ``-j 4``, beside ECO 1: stopped
+  after 80 minutes so that the work could land within the session. By then
+  it had passed size, structure, design, equiv, crossings, placement, grid,
+  rtl, coverage, bench, lvs, parasitics, electrical, slack, corners, macros,
+  power, ir, gatesim and routing; drc, mutants, the timing audits, goals and
+  record had not ended.
+- ECO 2 was not run again: beside another top it takes about 2 h 45 min.

@@ -376,3 +376,15 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - 38,423 (base, flow)
      - 4,914.6 cells, 92,334.1 core
      - :doc:`cap-moves`
+   * - cap-moves-T12-again
+     - ECO 1, top
+     - 9ce5295, b83b28b
+     - second whole runs with the record rows removed: ECO 1 SIGNOFF PASS (``record`` 20 of 20); the base stopped after 80 minutes with every check that had ended passing
+     - +6.5 (ECO 1, sign-off)
+     - 0
+     - +15.7 (ECO 1, sign-off)
+     - n/a
+     - 0 judged (ECO 1)
+     - as cap-moves-T12
+     - as cap-moves-T12
+     - :doc:`cap-moves`
