@@ -33,9 +33,10 @@ the block. What changed:
 
 The reasons and the figures before and after are in ``runs/power.rst``,
 the review of the new clock gates in ``doc/design_review.rst`` (PR rows).
-Release 1.1 is not made yet. The whole sign-off runs with ``--record`` on
-the layouts of commit a7b5c7c are in ``runs/cap-moves.rst``; the release
-run is still to come. The README gives their figures and what is open.
+Release 1.1 is not made yet. On the layouts of commit a7b5c7c, one
+``make signoff`` at commit 6d49c19 gave SIGNOFF PASS at every level with
+every own check passing (``runs/cap-moves.rst``); it was not a release run,
+which is still to come. The README gives the figures and what is open.
 
 Release 1.0
 -----------

@@ -195,3 +195,33 @@ checks passed.
   power, ir, gatesim and routing; drc, mutants, the timing audits, goals and
   record had not ended.
 - ECO 2 was not run again: beside another top it takes about 2 h 45 min.
+
+Sign-off with the empty pending list
+------------------------------------
+
+One ``make signoff`` (without ``--record``) ran on commit 6d49c19 from the
+repository's own checkout, with ``build`` linked to the same build folder,
+from 07:55 to 10:45 UTC on 2026-12-26. Every layout stage was up to date, so
+the layouts are those of a7b5c7c, and both register proofs gave again 0
+registers and 0 ports differ. The lane ran at ``-j 11``, then ECO 1
+(``-j 4``) beside ECO 2 (``-j 3``), the base in ECO 1's place when it ended,
+and the own checks beside them. Verdict lines, run time and peak memory:
+
+- ``SIGNOFF PASS prf_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (617 s, 14.5 GiB)
+- ``SIGNOFF PASS prf_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults`` (4,080 s, 20.7 GiB)
+- ``SIGNOFF PASS prf_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults`` (7,808 s, 17.3 GiB)
+- ``SIGNOFF PASS prf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults`` (4,174 s, 18.1 GiB)
+- own checks: every line PASS (3,068 s, 4.4 GiB)
+
+``lock`` passed in each, and ``record`` compared each level's figures with
+the rows that the run with ``--record`` wrote (lane 18, base 19, ECO 1 and
+ECO 2 20 items passed). The figures are the same as that run's to the
+digits shown above: power 25.21, 123.32, 123.41 and 123.33 mW; setup +74.8,
++12.3, +6.5 and +11.6 ps; hold +9.9, +15.5, +15.7 and +15.1 ps; IR drop
+0.57% and 0.66%; 0 judged DRC markers; ECO cells 299 and 81. The flat
+timing lines are those of the earlier run too (setup +23.9, +3.0 and
++22.8 ps; hold +10.2, +10.4 and +9.0 ps). The machine never had less than
+9.9 GiB available.
+
+Excerpts: ``runs/cap-moves-signoff-lane.txt``, ``-top.txt``,
+``-top_eco1.txt``, ``-top_eco2.txt`` and ``runs/cap-moves-own-checks.txt``.

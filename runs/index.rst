@@ -388,3 +388,15 @@ rest on the lane's abstract or on the typical-only SRAM views are estimates.
      - as cap-moves-T12
      - as cap-moves-T12
      - :doc:`cap-moves`
+   * - cap-moves-S28
+     - lane, top, ECO 1, ECO 2
+     - 6d49c19 (layouts of a7b5c7c)
+     - one whole ``make signoff`` with the pending list empty: SIGNOFF PASS at every level (29, 30, 31 and 31 checks passed); own checks pass
+     - +74.8, +12.3, +6.5, +11.6 (sign-off)
+     - 0
+     - +9.9, +15.5, +15.7, +15.1 (sign-off)
+     - n/a
+     - 0 judged
+     - as cap-moves-T12
+     - as cap-moves-T12
+     - :doc:`cap-moves`
